@@ -553,6 +553,14 @@ one channel, straight. The top routes signals on M1 to M7, with M7 straps
 over the lanes. M8 and M9 carry power from bumps at a 50 um pitch on each
 rail.
 
+Signals cross a lane only on M7, vertically. The global router also blocks
+the layer above the top obstruction layer of a hardened block, so with the
+lane's full abstract it left M7 over the lanes without capacity and did not
+converge. The top therefore links a routing copy of the lane abstract
+without the M6 obstruction and places that obstruction over each lane as a
+top-level obstruction, which blocks M6 exactly as before and leaves M7
+free. The hand-off and sign-off views keep the full abstract.
+
 The die size follows from the lane array and the strips. The width is
 40 + 12 + 122 + 12 + 122 + 12 + 40 = 360 um and the height is
 27 + 12 + 122 + 12 + 122 = 295 um, both estimates.

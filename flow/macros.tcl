@@ -72,3 +72,52 @@ proc place_facing {inst x y side} {
     }
     $inst setPlacementStatus FIRM
 }
+
+# Obstructions of a hardened block's top layer
+# The top links the routing abstract of a block, which leaves out the obstruction on the block's
+# top layer (flow/abstract.tcl, write_routing_abstract); this places the rectangles of that
+# obstruction, taken from the full abstract, as obstructions of the top over each instance.
+proc place_block_obstructions {full_lef layer_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set rects {}
+    set macro ""
+    set in_obs 0
+    set on_layer 0
+    set in [open $full_lef]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^MACRO\s+(\S+)} $line -> name]} { set macro $name }
+        if {[regexp {^\s+OBS\s*$} $line]} { set in_obs 1; continue }
+        if {$in_obs && [regexp {^\s+END\s*$} $line]} { set in_obs 0; set on_layer 0; continue }
+        if {$in_obs && [regexp {^\s+LAYER\s+(\S+)\s*;} $line -> name]} { set on_layer [expr {$name eq $layer_name}]; continue }
+        if {$in_obs && $on_layer} {
+            if {![regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+                error "place_block_obstructions: unparsed line in $full_lef: $line"
+            }
+            lappend rects [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $in
+    if {$macro eq "" || [llength $rects] == 0} {
+        error "place_block_obstructions: no $layer_name obstruction in $full_lef"
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $macro} continue
+        if {[$inst getOrient] ne "R0"} {
+            error "place_block_obstructions: [$inst getName] is [$inst getOrient]; only R0 is handled"
+        }
+        set ox [[$inst getBBox] xMin]
+        set oy [[$inst getBBox] yMin]
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            odb::dbObstruction_create $block $layer \
+                [expr {$ox + round($x0 * $dbu)}] [expr {$oy + round($y0 * $dbu)}] \
+                [expr {$ox + round($x1 * $dbu)}] [expr {$oy + round($y1 * $dbu)}]
+            incr count
+        }
+    }
+    puts "floorplan: $count $layer_name obstructions over the $macro instances"
+    return $count
+}

@@ -120,4 +120,11 @@ puts "floorplan: $pin_count pins placed"
 # Power grid
 source flow/qev_cluster/pdn.tcl
 
+# Lane obstructions on M6
+# The lanes are linked by their routing abstract, without the M6 obstruction, which is placed here
+# over each lane instead (flow/abstract.tcl explains why).
+foreach lef [split [string trim $::env(BLOCK_OBS_LEFS)]] {
+    place_block_obstructions $lef $::env(BLOCK_TOP_LAYER)
+}
+
 write_db $level_dir/3_floorplan.odb
