@@ -93,6 +93,19 @@ proc pin_arrival {name} {
     }
     return [get_property $pin arrival_max_rise]
 }
+proc tree_root {net} {
+    while {1} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || $output eq "" || ![regexp {^(BUF|INV)} [[[$output getInst] getMaster] getName]]} {
+            return $net
+        }
+        set input [[$output getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
 set lead_report {}
 set lead_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 sta::worst_slack -max
@@ -128,16 +141,10 @@ foreach {inst net} $sram_clocks {
         }
     }
 
-    # Each tree net from the nearest leaf buffer upward is tried directly and through one buffer.
-    set index    [llength $lead_report]
-    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $lead_masters 0]] clock_lead_$index]
-    set lead_net [odb::dbNet_create $block clock_lead_${index}_out]
-    $lead_net setSigType CLOCK
-    [$buffer findITerm Y] connect $lead_net
-    $buffer setLocation [expr {round($macro_x)}] [expr {round($macro_y)}]
-    $buffer setPlacementStatus PLACED
-    set chosen {}
-    set chosen_lead 1e9
+    # Candidate nets: the tree nets from the nearest leaf buffer upward, until one leads by more
+    # than 30 ps, and every other clock net whose buffer lies within 40 um of the macro's clock
+    # pin, since neighbouring leaves arrive a few ps apart.
+    set candidates {}
     set driver $nearest
     while {$driver ne "NULL" && $driver ne ""} {
         set input_net ""
@@ -147,10 +154,39 @@ foreach {inst net} $sram_clocks {
             }
         }
         if {$input_net eq ""} break
+        lappend candidates $input_net
         $macro_pin connect $input_net
         set direct_lead [expr {$target - [pin_arrival [$inst getName]/clk]}]
         $macro_pin disconnect
-        set tries [list [list $direct_lead ""]]
+        if {$direct_lead > 30.0} break
+        set driver [$input_net getFirstOutput]
+    }
+    set reach [expr {40.0 * [$block getDbUnitsPerMicron]}]
+    set root [tree_root [lindex $candidates 0]]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net in $candidates} continue
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
+        set distance [expr {abs([lindex [$output getAvgXY] 1] - $macro_x) + abs([lindex [$output getAvgXY] 2] - $macro_y)}]
+        if {$distance <= $reach && [tree_root $net] eq $root} {
+            lappend candidates $net
+        }
+    }
+
+    # Each candidate is tried directly and through one buffer beside the macro.
+    set index    [llength $lead_report]
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $lead_masters 0]] clock_lead_$index]
+    set lead_net [odb::dbNet_create $block clock_lead_${index}_out]
+    $lead_net setSigType CLOCK
+    [$buffer findITerm Y] connect $lead_net
+    $buffer setLocation [expr {round($macro_x)}] [expr {round($macro_y)}]
+    $buffer setPlacementStatus PLACED
+    set chosen {}
+    set chosen_lead 1e9
+    foreach input_net $candidates {
+        $macro_pin connect $input_net
+        set tries [list [list [expr {$target - [pin_arrival [$inst getName]/clk]}] ""]]
+        $macro_pin disconnect
         $macro_pin connect $lead_net
         foreach master $lead_masters {
             $buffer swapMaster [[ord::get_db] findMaster $master]
@@ -167,8 +203,6 @@ foreach {inst net} $sram_clocks {
                 set chosen_lead $lead
             }
         }
-        if {$direct_lead > 30.0} break
-        set driver [$input_net getFirstOutput]
     }
     if {![llength $chosen]} {
         error "no clock net found for [$inst getName]"
@@ -193,7 +227,7 @@ estimate_parasitics -placement
 # Timing repair
 # Hold is repaired with margin at both corners, because the block's hold reads a few ps worse when timed flat.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 estimate_parasitics -placement
 

@@ -5,7 +5,7 @@
 # Thread count of the routing stages, pinned so that runs compare
 PNR_THREADS    ?= 6
 
-$(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_final.odb: THREADS = $(PNR_THREADS)
+$(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb $(BUILD)/%/8_route.odb $(BUILD)/%/8_eco.odb $(BUILD)/%/9_final.odb: THREADS = $(PNR_THREADS)
 
 # 7 Clock tree and timing repair at SS and FF
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/5_detail_place.odb flow/cts.tcl $$(wildcard flow/$$*/clock_*.tcl) $$(call constraints_of,$$*) $(stage_common)
@@ -19,8 +19,13 @@ $(BUILD)/%/8_global_route.odb: $(BUILD)/%/7_cts.odb flow/route_global.tcl $$(cal
 $(BUILD)/%/8_route.odb: $(BUILD)/%/8_global_route.odb flow/route_detail.tcl $$(call constraints_of,$$*) $(stage_common)
 	$(call run_openroad,flow/route_detail.tcl)
 
+# ECO on the routed database: slew, setup and hold repair on the extracted parasitics, and the
+# cells around the router's last violations spread and their nets routed again
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl $$(call constraints_of,$$*) $(stage_common)
+	$(call run_openroad,flow/eco.tcl)
+
 # 9 Filler and final database
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_route.odb flow/finish.tcl $(stage_common)
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/finish.tcl $(stage_common)
 	$(call run_openroad,flow/finish.tcl)
 
 # Netlist and DEF, written with the final database
@@ -28,9 +33,9 @@ $(BUILD)/%/9_final.v $(BUILD)/%/9_final.def: $(BUILD)/%/9_final.odb
 	test -s $@
 
 # Parasitics of the final layout
-# Filler cells join no signal net, so the routed extraction stands for the final database.
+# Filler cells join no signal net, so the extraction after the ECO stands for the final database.
 $(BUILD)/%/9_final.spef: $(BUILD)/%/9_final.odb
-	cp $(@D)/8_route.spef $@
+	cp $(@D)/8_eco.spef $@
 
 # GDS
 # KLayout reads the LEF paths relative to the DEF's folder. The kit's 64x256 SRAM has no layout,
@@ -54,10 +59,12 @@ $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $$(BLOCK_GDS_$$*)
 
 cluster-cts:       $(BUILD)/qev_cluster/7_cts.odb
 cluster-route:     $(BUILD)/qev_cluster/8_route.odb
+cluster-eco:       $(BUILD)/qev_cluster/8_eco.odb
 cluster-final:     $(BUILD)/qev_cluster/9_final.gds
 
 lane-cts:          $(BUILD)/qev_lane/7_cts.odb
 lane-route:        $(BUILD)/qev_lane/8_route.odb
+lane-eco:          $(BUILD)/qev_lane/8_eco.odb
 lane-final:        $(BUILD)/qev_lane/9_final.gds
 
-.PHONY: lane-cts lane-route lane-final cluster-cts cluster-route cluster-final
+.PHONY: lane-cts lane-route lane-eco lane-final cluster-cts cluster-route cluster-eco cluster-final

@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/8_global_route_incremental.rpt
 estimate_parasitics -global_routing

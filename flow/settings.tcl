@@ -107,3 +107,26 @@ proc connect_supplies {{legal 1}} {
         }
     }
 }
+
+# Hold repair
+# The platform bars every *xp* cell, and with them its hold delay cells; where a level names them
+# in HOLD_CELLS, hold repair alone may use them, since one delay cell replaces a string of buffers.
+proc repair_hold {margin} {
+    set hold_cells {}
+    if {[info exists ::env(HOLD_CELLS)] && [string trim $::env(HOLD_CELLS)] ne ""} {
+        set hold_cells [get_lib_cells [split [string trim $::env(HOLD_CELLS)]]]
+        unset_dont_use $hold_cells
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
+    }
+}
+
+# A setting from the environment, or its default
+proc env_or {name default} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+        return $::env($name)
+    }
+    return $default
+}

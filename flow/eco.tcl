@@ -1,0 +1,205 @@
+# ============================================================================
+# eco.tcl : repair on the routed database (slew, setup, hold, router violations)
+# ============================================================================
+
+# One scripted round on the routed layout, timed on its extracted parasitics:
+#  1. slew and capacitance repair, then setup and hold repair, at SS and FF;
+#  2. around each violation that the router left, the cells get padding and, with their
+#     neighbours, are free to move, so that the detailed placer spreads them;
+#  3. every other cell is locked, so only new, resized and spread cells move;
+#  4. the wires of every net whose pins moved or changed, and of every net in a violation,
+#     are destroyed; the global router's guides are updated and the detailed router routes
+#     those nets again and repairs what is left, with the rest of the routing in place.
+
+source flow/settings.tcl
+read_db $level_dir/8_route.odb
+read_timing_views {slow fast}
+set_parasitic_estimates
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/8_route.spef
+}
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set report [open $level_dir/reports/8_eco.txt w]
+proc note {text} {
+    puts $::report $text
+    puts "eco: $text"
+}
+proc slack_line {when} {
+    set line $when
+    foreach corner {slow fast} {
+        append line [format "  %s setup %.1f ps hold %.1f ps" $corner \
+            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+    }
+    return $line
+}
+note [slack_line "before:"]
+
+# Router violations
+# Each violation in the router's report: its box and the nets it names.
+set violations {}
+set violation_nets {}
+set drc_report $level_dir/reports/8_route_drc.rpt
+if {![file exists $drc_report]} {
+    error "eco: no router report $drc_report"
+}
+set in [open $drc_report]
+while {[gets $in line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        # Names keep their escapes, as the database holds them, so the line is not read as a list.
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend violation_nets $name
+            }
+        }
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend violations [list $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^violation type:} $line] || [string trim $line] eq ""} {
+        continue
+    } else {
+        close $in
+        error "eco: unparsed line in $drc_report: $line"
+    }
+}
+close $in
+set violation_nets [lsort -unique $violation_nets]
+note "router violations read: [llength $violations], on [llength $violation_nets] nets"
+
+# Snapshot: master, place and status of every instance
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# Timing repair on the extracted parasitics
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_hold 10
+note [slack_line "after repair:"]
+
+# Cells around the violations
+# Within the near radius they get padding; within the far radius they may move.
+set near [expr {round([env_or ECO_NEAR_UM 2.0] * $dbu)}]
+set far  [expr {round([env_or ECO_FAR_UM 6.0] * $dbu)}]
+set padding [env_or ECO_PADDING_SITES 2]
+set padded {}
+set movable [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    foreach violation $violations {
+        lassign $violation x0 y0 x1 y1
+        set dx [expr {max(0, max(round($x0 * $dbu) - [$box xMax], [$box xMin] - round($x1 * $dbu)))}]
+        set dy [expr {max(0, max(round($y0 * $dbu) - [$box yMax], [$box yMin] - round($y1 * $dbu)))}]
+        set distance [expr {max($dx, $dy)}]
+        if {$distance <= $far} {
+            dict set movable [$inst getName] 1
+            if {$distance <= $near && ![string match TAP* [$master getName]]} {
+                lappend padded $inst
+            }
+            break
+        }
+    }
+}
+# The padding command takes timer instances, so the database's own call is used on these.
+foreach inst $padded {
+    dpl::set_padding_inst $inst $padding $padding
+}
+note "cells padded by $padding sites: [llength $padded]; free to move near violations: [dict size $movable]"
+
+# Lock every cell that was neither added, resized nor near a violation
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $movable $name]} continue
+    lassign [dict get $before $name] master location status
+    if {$master ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+}
+check_placement -verbose
+
+# Nets to route again
+set touched [dict create]
+foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name of the router's report is not in the database"
+    }
+    if {![$net isSpecial]} {
+        dict set touched $name $net
+    }
+}
+set moved 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location status
+        set is_moved [expr {$location ne [$inst getLocation]}]
+        set is_changed [expr {$master ne [[$inst getMaster] getName]}]
+        if {!$is_moved && !$is_changed} continue
+        incr moved $is_moved
+        incr changed $is_changed
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+note "cells moved $moved, resized $changed; wires destroyed on $destroyed of [dict size $touched] nets"
+
+# Few congestion iterations: the maze router spent over half an hour on the dirty nets of one
+# lane ECO with the default fifty, and the detailed router clears what overflow is left.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $level_dir/reports/8_eco_congestion.rpt
+
+# Detailed routing of the destroyed and new nets, and repair of what is left
+detailed_route -output_drc $level_dir/reports/8_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+connect_supplies
+write_db $level_dir/8_eco.odb
+
+# Extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/8_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/8_eco.spef
+}
+note [slack_line "after routing:"]
+close $report
+
+# Reports
+set summary $level_dir/reports/8_eco.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 >> $summary
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+puts [format "eco: %.1f ps setup at SS, %.1f ps hold at FF" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
