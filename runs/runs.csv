@@ -17,3 +17,12 @@ cluster-place-2,2026-12-26,33b25b9,qev_cluster,detailed placement,-19.7,,,,,,"sc
 cluster-cts-1,2026-12-26,33b25b9,qev_cluster,clock tree,-103.3,-2357.1,14.3,,,,"own trunk to 4 lane pins and 7 region taps; top registers 522-572 ps, lanes' registers 536 ps mean at SS, estimated; 36,260 instances with 5,608 hold buffers; WNS on the scan hops between lanes"
 cluster-grt-1,2026-12-26,2beb298,qev_cluster,global route,,,,9922,,,"stopped at the 13th extra iteration; overflow after three iterations in a diagnostic run; M7 over the lanes counted as blocked"
 lane-route-2,2026-12-26,ed27d69,qev_lane,detailed route and GDS,-35.3,,0.3,0,129,,"ten router iterations, 129 violations within 15 um of the west edge pins; first whole sign-off run SIGNOFF FAIL on slack and drc; second, with those pending, SIGNOFF OPEN, recorded in runs/signoff.csv"
+cluster-place-3,2026-12-26,4637831,qev_cluster,detailed placement,109.9,0,,,,,"lanes linked by the routing abstract, M6 obstructed at the top; lane views of lane-route-2 (mean register latency 218.5 ps at SS)"
+cluster-cts-2,2026-12-26,4637831,qev_cluster,clock tree,8.2,0,13.9,,,,"branch means 540-556 ps at SS; 4,133 hold buffers; SRAM clock lead 22.4-33.9 ps"
+cluster-grt-2,2026-12-26,4637831,qev_cluster,global route,7.3,0,14.4,0,,,"no overflow with M7 free over the lanes (9,922 in cluster-grt-1)"
+cluster-route-1,2026-12-26,4637831,qev_cluster,detailed route,77.2,0,2.4,0,116,,"ten iterations; 116 violations, nearly all M6 at the lanes' M6 pins, where the top's M6 obstruction covers the pin"
+cluster-eco-1,2026-12-26,1bf9f8c,qev_cluster,ECO,77.2,0,10.2,,112,,"violation nets routed again; 112 violations left, the same cause"
+lane-cts-3,2026-12-26,1bf9f8c,qev_lane,clock tree,2.1,0,13.4,,,,"HB delay cells for hold: 4,910 hold buffers (7,950 in lane-cts-2); skew 62.2 ps; SRAM clock lead 24.3-26.2 ps; SRAM lead search of 4637831"
+lane-grt-3,2026-12-26,1bf9f8c,qev_lane,global route,0.4,0,11.6,0,,,
+lane-route-3,2026-12-26,1bf9f8c,qev_lane,detailed route,-15.9,-687.9,3.2,0,0,,"router clean after five iterations (129 left after ten in lane-route-2)"
+lane-eco-1,2026-12-26,1bf9f8c,qev_lane,ECO and GDS,15.5,0,8.3,,0,,"setup, slew and hold repair on extracted parasitics; 57,316 instances; router clean"
