@@ -262,9 +262,11 @@ Flag       Macro
 --------
 
 The chains are stitched after synthesis. ``scan_out`` is driven low in the
-RTL. In scan modes SCAN_MODE is 1, ``tck`` clocks every register, the reset
-synchronizers pass ``rst_n`` and ``hresetn`` straight through, and
-``scan_en`` selects shift.
+RTL, and on the routed netlist it stays low while SCAN_MODE is 0. In scan
+modes SCAN_MODE is 1, ``tck`` clocks every register, the reset synchronizers
+pass ``rst_n`` and ``hresetn`` straight through, and ``scan_en`` selects
+shift. Outside the scan modes ``scan_in`` must be held low, and during shift
+every reset must be held released.
 
 3. Registers
 ============

@@ -352,9 +352,10 @@ Each domain has its own reset (``rst_n``, ``hresetn``, ``trst_n``). What a
 reset of one domain alone does is given in "QEV Cluster Interface",
 Section 5.1. Every reset asserts asynchronously. ``rst_n`` and ``hresetn``
 are released through ``cell_reset_sync``, and ``trst_n`` acts directly on
-the TAP. Only the synchronizers and the TAP use flip-flops with an
-asynchronous reset. Every other register resets synchronously, so it has a
-scan twin, and the lanes contain no asynchronous reset.
+the TAP. Only the synchronizers, the core and lane reset registers of
+``clu_resets`` and the TAP use flip-flops with an asynchronous reset. Every
+other register resets synchronously, so it has a scan twin, and the lanes
+contain no asynchronous reset.
 
 ``clu_resets`` derives the resets below from the synchronized core reset.
 
@@ -364,6 +365,12 @@ scan twin, and the lanes contain no asynchronous reset.
   enabled. It resets the top's functional core logic.
 * ``lane_rst_n`` passes two more clock stages and drives every lane's
   ``rst_n``. MBIST does not assert it, so the lane fail flags survive a run.
+
+Both registers are cleared asynchronously by ``bist_rst_n``, so they assert
+together with it and release on ``clk``. A register without that clear holds
+its power-up value until the clock has passed the assertion through, and the
+gate-level simulation from a random start state showed a lane leaving reset
+for those cycles.
 * ``fabric_rst_n`` is the synchronized fabric reset.
 
 The reset state of each domain is carried into the other through a

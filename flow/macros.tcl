@@ -77,10 +77,13 @@ proc place_facing {inst x y side} {
 # The top links the routing abstract of a block, which leaves out the obstruction on the block's
 # top layer (flow/abstract.tcl, write_routing_abstract); this places the rectangles of that
 # obstruction, taken from the full abstract, as obstructions of the top over each instance.
+# Each of the block's signal pins on that layer, grown by the layer's spacing, is cut out of them:
+# the detailed router reads a top obstruction over a pin as a short with every wire that reaches it.
 proc place_block_obstructions {full_lef layer_name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set layer [[ord::get_db_tech] findLayer $layer_name]
+    set spacing [$layer getSpacing]
     set rects {}
     set macro ""
     set in_obs 0
@@ -95,29 +98,81 @@ proc place_block_obstructions {full_lef layer_name} {
             if {![regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
                 error "place_block_obstructions: unparsed line in $full_lef: $line"
             }
-            lappend rects [list $x0 $y0 $x1 $y1]
+            lappend rects [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                               [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
         }
     }
     close $in
     if {$macro eq "" || [llength $rects] == 0} {
         error "place_block_obstructions: no $layer_name obstruction in $full_lef"
     }
+    set master [[ord::get_db] findMaster $macro]
+    if {$master eq "NULL"} {
+        error "place_block_obstructions: $macro is not linked"
+    }
+
+    # Pin notches, in the block's own coordinates
+    set notches {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} continue
+                lappend notches [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                                      [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+            }
+        }
+    }
+
+    # Each obstruction rectangle less the notches, cut into bands between their edges
+    set pieces {}
+    foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        set edges [list $ry0 $ry1]
+        foreach notch $notches {
+            lassign $notch nx0 ny0 nx1 ny1
+            if {$nx1 <= $rx0 || $nx0 >= $rx1 || $ny1 <= $ry0 || $ny0 >= $ry1} continue
+            lappend edges [expr {max($ny0, $ry0)}] [expr {min($ny1, $ry1)}]
+        }
+        set edges [lsort -integer -unique $edges]
+        for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+            set y0 [lindex $edges $i]
+            set y1 [lindex $edges [expr {$i + 1}]]
+            set cuts {}
+            foreach notch $notches {
+                lassign $notch nx0 ny0 nx1 ny1
+                if {$ny0 <= $y0 && $ny1 >= $y1 && $nx1 > $rx0 && $nx0 < $rx1} {
+                    lappend cuts [list [expr {max($nx0, $rx0)}] [expr {min($nx1, $rx1)}]]
+                }
+            }
+            set x $rx0
+            foreach cut [lsort -integer -index 0 $cuts] {
+                lassign $cut cx0 cx1
+                if {$cx0 > $x} {
+                    lappend pieces [list $x $y0 $cx0 $y1]
+                }
+                set x [expr {max($x, $cx1)}]
+            }
+            if {$x < $rx1} {
+                lappend pieces [list $x $y0 $rx1 $y1]
+            }
+        }
+    }
+
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $macro} continue
+        if {[$inst getMaster] ne $master} continue
         if {[$inst getOrient] ne "R0"} {
             error "place_block_obstructions: [$inst getName] is [$inst getOrient]; only R0 is handled"
         }
         set ox [[$inst getBBox] xMin]
         set oy [[$inst getBBox] yMin]
-        foreach rect $rects {
-            lassign $rect x0 y0 x1 y1
-            odb::dbObstruction_create $block $layer \
-                [expr {$ox + round($x0 * $dbu)}] [expr {$oy + round($y0 * $dbu)}] \
-                [expr {$ox + round($x1 * $dbu)}] [expr {$oy + round($y1 * $dbu)}]
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            odb::dbObstruction_create $block $layer [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]
             incr count
         }
     }
-    puts "floorplan: $count $layer_name obstructions over the $macro instances"
+    puts "floorplan: $count $layer_name obstructions over the $macro instances, [llength $notches] pin notches each"
     return $count
 }

@@ -58,11 +58,21 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches at the chain ends and clock-tree changes, transparent while the clock is low"
 
+# AHB-Lite inputs that the slave ignores
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]",
+          "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]",
+          "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]",
+          "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+          "htrans[0]", "hburst", "hprot"]
+reason = "the slave decodes haddr[11:0] inside the window that hsel selects, treats SEQ and NONSEQ alike, and ignores burst type and protection"
+
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after synthesis and the chains are stitched at placement"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched at placement through the lanes' scan inputs, which reach only scan-enabled SI pins (scripts/check_scan_inputs.py)"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -116,6 +126,27 @@ reason = "trst_n resets the TAP directly and TMS is held high while it rises, so
 scheme = "reset"
 from   = ["rst_n", "hresetn", "trst_n"]
 reason = "each reset asserts asynchronously and is released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn", "trst_n"]
+modes  = ["scan_shift", "scan_capture"]
+reason = "in the scan modes test_mode hands each reset pin straight to its domain, so the tester drives the resets as data"
+
+# Scan paths outside the scan modes
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "a chain's hop into a lane reaches only SI pins of flops that scan_en deselects, and scan_en is held low in this mode (scripts/check_scan_inputs.py)"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lane*.scan_out"]
+to     = ["scan_out"]
+modes  = ["func", "mbist"]
+reason = "test_mode holds the lanes' scan outputs low outside the scan modes, and the scan_out ports are read only in scan shift"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_pins test_mode/QN]
 set_case_analysis 1 [get_pins mbist_mode/QN]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan paths
+# Outside the scan modes the scan inputs are held low, and each lane holds its scan outputs
+# low with test_mode, so no chain path is timed on the functional clocks.
+set_case_analysis 0 [get_ports scan_in*]
+set_case_analysis 0 [get_pins u_lane*/scan_out*]
+
 # Ports
 set scan_clock  tck
 set scan_budget 8000

@@ -15,5 +15,9 @@ set_case_analysis 0 [get_pins test_mode/QN]
 set_case_analysis 1 [get_pins mbist_mode/QN]
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets
+# The tester holds every reset released while the chains shift, since a reset would clear them.
+set_case_analysis 1 [get_ports {rst_n hresetn trst_n}]
+
 source constraints/qev_cluster/cluster.sdc
 source constraints/qev_cluster/ports_scan.sdc

@@ -41,13 +41,25 @@ module clu_resets (
 
   logic lane_stage;
 
-  always_ff @(posedge clk) begin
-    core_rst_n <= bist_rst_n & ~mbist_mode;
+  // Both assert with bist_rst_n at once and release on the clock. Registered
+  // alone, they held their power-up value for up to two cycles while the chip
+  // reset was already asserted, so a lane could run from a random state.
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= ~mbist_mode;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    lane_stage <= bist_rst_n;
-    lane_rst_n <= lane_stage;
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      lane_stage <= 1'b0;
+      lane_rst_n <= 1'b0;
+    end else begin
+      lane_stage <= 1'b1;
+      lane_rst_n <= lane_stage;
+    end
   end
 
   // ==========================================================================
