@@ -84,7 +84,7 @@ openroad_env    = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) DESIGN_TOP=$(call design_to
                   MIN_LAYER=M2 MAX_LAYER=$(MAX_LAYER_$(1)) MIN_CLOCK_LAYER=M4 \
                   UTILIZATION=$(UTILIZATION_$(1)) CELL_GROWTH=$(CELL_GROWTH_$(1)) MACRO_HALO=$(MACRO_HALO_$(1)) \
                   CHANNEL=$(CHANNEL_$(1)) PLACE_HOOK=$(PLACE_HOOK_$(1)) CTS_ARGS="$(CTS_ARGS_$(1))" \
-                  CLOCK_ROOTS="$(CLOCK_ROOTS_$(1))" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_$(1)) HOLD_CELLS="$(HOLD_CELLS_$(1))" LAST_ECO=$(LAST_ECO_$(1)) \
+                  CLOCK_ROOTS="$(CLOCK_ROOTS_$(1))" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_$(1)) HOLD_CELLS="$(HOLD_CELLS_$(1))" \
                   BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_OBS_LEFS="$(BLOCK_OBS_LEFS_$(1))" BLOCK_TOP_LAYER=$(BLOCK_TOP_LAYER_$(1)) \
                   BLOCK_LIBS_SLOW="$(BLOCK_LIBS_$(1):%=%_slow.lib)" \
                   BLOCK_LIBS_TYPICAL="$(BLOCK_LIBS_$(1):%=%_typical.lib)" BLOCK_LIBS_FAST="$(BLOCK_LIBS_$(1):%=%_fast.lib)"

@@ -10,28 +10,22 @@
 #  4. the wires of every net whose pins moved or changed, and of every net in a violation,
 #     are destroyed; the global router's guides are updated and the detailed router routes
 #     those nets again and repairs what is left, with the rest of the routing in place.
-# A second round on the test clock (ECO_SDC, ECO_REPAIR = hold) repairs hold in the scan
-# modes, where every tree carries tck and the functional crossings become timed paths.
 
 source flow/settings.tcl
-set eco_in     [env_or ECO_IN 8_route]
-set eco_out    [env_or ECO_OUT 8_eco]
-set eco_repair [env_or ECO_REPAIR all]
-set ::env(FLOW_SDC) [env_or ECO_SDC $::env(FLOW_SDC)]
-read_db $level_dir/$eco_in.odb
+read_db $level_dir/8_route.odb
 read_timing_views {slow fast}
 set_parasitic_estimates
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $level_dir/$eco_in.spef
+    read_spef -corner $corner $level_dir/8_route.spef
 }
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set report [open $level_dir/reports/$eco_out.txt w]
+set report [open $level_dir/reports/8_eco.txt w]
 proc note {text} {
     puts $::report $text
     puts "eco: $text"
@@ -50,7 +44,7 @@ note [slack_line "before:"]
 # Each violation in the router's report: its box and the nets it names.
 set violations {}
 set violation_nets {}
-set drc_report $level_dir/reports/${eco_in}_drc.rpt
+set drc_report $level_dir/reports/8_route_drc.rpt
 if {![file exists $drc_report]} {
     error "eco: no router report $drc_report"
 }
@@ -85,12 +79,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Timing repair on the extracted parasitics
-if {$eco_repair eq "all"} {
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -repair_tns 100
-} elseif {$eco_repair ne "hold"} {
-    error "eco: ECO_REPAIR is all or hold, not $eco_repair"
-}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
 repair_hold 10
 note [slack_line "after repair:"]
 
@@ -189,25 +179,25 @@ note "cells moved $moved, resized $changed; wires destroyed on $destroyed of [di
 # Few congestion iterations: the maze router spent over half an hour on the dirty nets of one
 # lane ECO with the default fifty, and the detailed router clears what overflow is left.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $level_dir/reports/${eco_out}_congestion.rpt
+    -congestion_report_file $level_dir/reports/8_eco_congestion.rpt
 
 # Detailed routing of the destroyed and new nets, and repair of what is left
-detailed_route -output_drc $level_dir/reports/${eco_out}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $level_dir/reports/8_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 connect_supplies
-write_db $level_dir/$eco_out.odb
+write_db $level_dir/8_eco.odb
 
 # Extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/$eco_out.spef
+write_spef $level_dir/8_eco.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $level_dir/$eco_out.spef
+    read_spef -corner $corner $level_dir/8_eco.spef
 }
 note [slack_line "after routing:"]
 close $report
 
 # Reports
-set summary $level_dir/reports/$eco_out.txt
+set summary $level_dir/reports/8_eco.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 >> $summary
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary

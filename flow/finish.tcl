@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-read_db $level_dir/[env_or LAST_ECO 8_eco].odb
+read_db $level_dir/8_eco.odb
 
 # Filler
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.

@@ -5,7 +5,7 @@
 # Thread count of the routing stages, pinned so that runs compare
 PNR_THREADS    ?= 6
 
-$(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb $(BUILD)/%/8_route.odb $(BUILD)/%/8_eco.odb $(BUILD)/%/8_eco_test.odb $(BUILD)/%/9_final.odb: THREADS = $(PNR_THREADS)
+$(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb $(BUILD)/%/8_route.odb $(BUILD)/%/8_eco.odb $(BUILD)/%/9_final.odb: THREADS = $(PNR_THREADS)
 
 # 7 Clock tree and timing repair at SS and FF
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/5_detail_place.odb flow/cts.tcl $$(wildcard flow/$$*/clock_*.tcl) $$(call constraints_of,$$*) $(stage_common)
@@ -24,12 +24,8 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/8_global_route.odb flow/route_detail.tcl $$(c
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl $$(call constraints_of,$$*) $(stage_common)
 	$(call run_openroad,flow/eco.tcl)
 
-# A second round, hold alone, on the test-mode constraints of a level that names them
-$(BUILD)/%/8_eco_test.odb: $(BUILD)/%/8_eco.odb flow/eco.tcl $$(call constraints_of,$$*) $(stage_common)
-	ECO_IN=8_eco ECO_OUT=8_eco_test ECO_SDC=$(ECO_TEST_SDC_$*) ECO_REPAIR=hold $(call run_openroad,flow/eco.tcl)
-
 # 9 Filler and final database
-$(BUILD)/%/9_final.odb: $(BUILD)/%/$$(LAST_ECO_$$*).odb flow/finish.tcl $(stage_common)
+$(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/finish.tcl $(stage_common)
 	$(call run_openroad,flow/finish.tcl)
 
 # Netlist and DEF, written with the final database
@@ -39,7 +35,7 @@ $(BUILD)/%/9_final.v $(BUILD)/%/9_final.def: $(BUILD)/%/9_final.odb
 # Parasitics of the final layout
 # Filler cells join no signal net, so the extraction after the ECO stands for the final database.
 $(BUILD)/%/9_final.spef: $(BUILD)/%/9_final.odb
-	cp $(@D)/$(LAST_ECO_$*).spef $@
+	cp $(@D)/8_eco.spef $@
 
 # GDS
 # KLayout reads the LEF paths relative to the DEF's folder. The kit's 64x256 SRAM has no layout,

@@ -25,5 +25,3 @@ CTS_ARGS_qev_cluster      := -sink_clustering_enable -sink_clustering_size 20 -s
 BLOCK_GDS_qev_cluster     := $(BUILD)/qev_lane/9_final.gds
 CLOCK_ROOTS_qev_cluster   := core_clk fabric_clk
 ROUTE_ITERATIONS_qev_cluster := 10
-LAST_ECO_qev_cluster      := 8_eco_test
-ECO_TEST_SDC_qev_cluster  := constraints/qev_cluster/scan_capture.sdc

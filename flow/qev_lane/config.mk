@@ -21,4 +21,3 @@ CTS_ARGS_qev_lane         :=
 CLOCK_ROOTS_qev_lane      :=
 ROUTE_ITERATIONS_qev_lane := 10
 HOLD_CELLS_qev_lane       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-LAST_ECO_qev_lane         := 8_eco
