@@ -181,6 +181,14 @@ note "cells moved $moved, resized $changed; wires destroyed on $destroyed of [di
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $level_dir/reports/8_eco_congestion.rpt
 
+# Lane obstructions back into the lane abstract
+if {[env_or BLOCK_OBS_LEFS ""] ne ""} {
+    source flow/macros.tcl
+    foreach lef [split [string trim $::env(BLOCK_OBS_LEFS)]] {
+        return_block_obstructions $lef $::env(BLOCK_TOP_LAYER)
+    }
+}
+
 # Detailed routing of the destroyed and new nets, and repair of what is left
 detailed_route -output_drc $level_dir/reports/8_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 connect_supplies

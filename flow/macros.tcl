@@ -176,3 +176,53 @@ proc place_block_obstructions {full_lef layer_name} {
     puts "floorplan: $count $layer_name obstructions over the $macro instances, [llength $notches] pin notches each"
     return $count
 }
+
+# Obstructions of a hardened block for the detailed router
+# The detailed router reads a top obstruction over a block's pin as a short with every wire that
+# reaches the pin, with or without a notch around it, so before detailed routing the top's
+# obstructions go back into the block's abstract, as in the full LEF; the global router, which
+# ran before, no longer reads them.
+proc return_block_obstructions {full_lef layer_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set macro ""
+    set rects {}
+    set in_obs 0
+    set on_layer 0
+    set in [open $full_lef]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^MACRO\s+(\S+)} $line -> name]} { set macro $name }
+        if {[regexp {^\s+OBS\s*$} $line]} { set in_obs 1; continue }
+        if {$in_obs && [regexp {^\s+END\s*$} $line]} { set in_obs 0; set on_layer 0; continue }
+        if {$in_obs && [regexp {^\s+LAYER\s+(\S+)\s*;} $line -> name]} { set on_layer [expr {$name eq $layer_name}]; continue }
+        if {$in_obs && $on_layer} {
+            if {![regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+                error "return_block_obstructions: unparsed line in $full_lef: $line"
+            }
+            lappend rects [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                               [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        }
+    }
+    close $in
+    set master [[ord::get_db] findMaster $macro]
+    if {$master eq "NULL" || [llength $rects] == 0} {
+        error "return_block_obstructions: no $layer_name obstruction of a linked block in $full_lef"
+    }
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer_name} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+            error "return_block_obstructions: $macro already has an obstruction on $layer_name"
+        }
+    }
+    foreach rect $rects {
+        odb::dbBox_create $master $layer {*}$rect
+    }
+    puts "route: $removed top obstructions on $layer_name returned to $macro as [llength $rects]"
+}

@@ -9,6 +9,14 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
+# Lane obstructions back into the lane abstract
+if {[env_or BLOCK_OBS_LEFS ""] ne ""} {
+    source flow/macros.tcl
+    foreach lef [split [string trim $::env(BLOCK_OBS_LEFS)]] {
+        return_block_obstructions $lef $::env(BLOCK_TOP_LAYER)
+    }
+}
+
 # Detailed routing
 # The iterations are bounded: on the lane, the last few violations at the SRAM corners took 25 min
 # an iteration from the fortieth on, without converging.
