@@ -218,7 +218,11 @@ proc return_block_obstructions {full_lef layer_name} {
     }
     foreach box [$master getObstructions] {
         if {[[$box getTechLayer] getName] eq $layer_name} {
-            error "return_block_obstructions: $macro already has an obstruction on $layer_name"
+            if {$removed > 0} {
+                error "return_block_obstructions: $macro has an obstruction on $layer_name and the top has $removed"
+            }
+            puts "route: $macro already holds its $layer_name obstruction"
+            return
         }
     }
     foreach rect $rects {

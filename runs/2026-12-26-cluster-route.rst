@@ -72,3 +72,68 @@ Hold WNS after global route (FF)       not reached         +14.4 ps
 
 The setup figures of cluster-grt-1 include the half-cycle scan hops between
 lanes, which the flow's constraints no longer time (run cluster-cts-1).
+
+4. Detailed routing at the lane pins
+====================================
+
+Each lane has 266 data pins on M6 on each of its west and east edges, 0.4 um
+deep inside the lane. The routing abstract without the M6 obstruction and
+the obstruction placed at the top gave the detailed router three cases,
+whose violation counts after ten iterations are given below.
+
+=====================  =================================  ====================================================================
+Run                    M6 obstruction while routing       Violations (ten iterations)
+=====================  =================================  ====================================================================
+cluster-route-1        top obstruction over the lane       116, of them 66 M6 shorts with the obstruction
+cluster-route-2        top obstruction, each M6 pin cut    3,225, of them 3,149 M6 spacing to the cut edges
+                       out with one spacing around it
+cluster-route-3        back in the lane's abstract         100, of them 40 M6 shorts, 91 at the east edges of lanes 0 and 2
+=====================  =================================  ====================================================================
+
+In cluster-route-1 the router reached each M6 pin from M7 above it and
+dropped to M6 beside the pin, inside the obstruction. The ECO stage
+(cluster-eco-1) routed the 82 nets of the violations again and left 112.
+In cluster-route-2 the router treated each cut edge as the side of a wide
+obstruction and kept its wide-metal spacing. Its database was not kept.
+Since cluster-route-3 the obstruction stays at the top for the global
+router, and ``return_block_obstructions`` in ``flow/macros.tcl`` puts it
+back into the lane's abstract before detailed routing (``flow/route_detail.tcl``
+and ``flow/eco.tcl``), so that the detailed router sees the lane as the full
+LEF draws it.
+
+5. Sign-off of the first routed top
+===================================
+
+A whole ``signoff run`` of cluster-eco-1 (the RTL of the time, the lane of
+run lane-eco-1) was read while it ran and stopped after its placement
+check, to free the machine. Its findings and what followed are given below.
+
+- structure: 28 AHB-Lite inputs are unread (``haddr[31:12]``, ``htrans[0]``,
+  ``hburst``, ``hprot``), as the interface specifies. They are listed in
+  ``signoff/qev_cluster.toml``.
+- equiv and rtl: the 32 scan inputs of the lanes are driven by the chains in
+  the layout and tied low in the synthesized netlist. They are listed as
+  rewired under ``[[inserted]]``.
+- gatesim: every run from the second random start failed at 1 ns with the
+  lane sequencer's assertion "product loaded while the waiting buffer is
+  full" in ``u_lane2``. The core and lane reset registers of ``clu_resets``
+  had no clear, so they held their power-up value for up to two cycles
+  while the chip reset was asserted, and a lane left reset with a random
+  state. They are now cleared by the synchronized core reset (the one RTL
+  change after freeze). The cluster bench passes on the changed RTL.
+- crossings: the hops from the top's lockup latches into the lanes' scan
+  inputs and from the lanes' scan outputs to the ``scan_out`` ports appeared
+  in the functional and MBIST modes, and the reset bypass in scan capture.
+  They are listed with scheme ``other`` for those modes.
+- slack: the functional and MBIST modes timed the ``scan_in`` ports (input
+  delay 8 ns on ``tck``) into the scan flops' SI pins under the one-period
+  bound between ``tck`` and ``clk``, at -7.44 ns. Those modes now hold the
+  scan inputs and the lanes' scan outputs low by case analysis. Scan shift
+  and scan capture miss hold by up to 378 ps on the paths between trees,
+  which in test mode all carry ``tck`` (``mbist_run`` from the TAP into its
+  synchronizer on the core tree, the bridge fields from the fabric tree into
+  the core tree), and by 60 ps of removal from ``hresetn`` and ``trst_n``.
+  Scan shift now holds the resets released. A hold repair on the
+  scan-capture constraints after routing inserted 263 buffers and left
+  -439.8 ps at SS, so it was not kept; the paths between trees stay open.
+- lvs: 18 shorts, from the router violations of section 4.

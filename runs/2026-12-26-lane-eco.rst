@@ -2,9 +2,9 @@
 .. 2026-12-26-lane-eco.rst : lane with hold delay cells and the ECO stage
 .. ===========================================================================
 
-=================================================================
+==================================================================
 Runs lane-cts-3, lane-grt-3, lane-route-3, lane-eco-1 and sign-off
-=================================================================
+==================================================================
 
 1. Cause
 ========

@@ -26,3 +26,8 @@ lane-cts-3,2026-12-26,1bf9f8c,qev_lane,clock tree,2.1,0,13.4,,,,"HB delay cells 
 lane-grt-3,2026-12-26,1bf9f8c,qev_lane,global route,0.4,0,11.6,0,,,
 lane-route-3,2026-12-26,1bf9f8c,qev_lane,detailed route,-15.9,-687.9,3.2,0,0,,"router clean after five iterations (129 left after ten in lane-route-2)"
 lane-eco-1,2026-12-26,1bf9f8c,qev_lane,ECO and GDS,15.5,0,8.3,,0,,"setup, slew and hold repair on extracted parasitics; 57,316 instances; router clean"
+cluster-place-4,2026-12-26,2045d51,qev_cluster,detailed placement,13.1,0,,,,,"reset registers of clu_resets cleared by the synchronized reset; lane views of lane-eco-1 (mean register latency 219.0 ps at SS); -153.6 ps on scan_en after global placement, repaired"
+cluster-cts-3,2026-12-26,2045d51,qev_cluster,clock tree,3.8,0,13.2,,,,"branch means 532-548 ps at SS; 3,416 hold buffers; SRAM clock lead 23.4-29.0 ps with the wider search"
+cluster-grt-3,2026-12-26,2045d51,qev_cluster,global route,0.1,0,14.3,0,,,
+cluster-route-2,2026-12-26,2045d51,qev_cluster,detailed route,60.6,,-6.5,0,3225,,"M6 obstruction cut around each lane pin: 3,149 M6 spacing violations at the cut edges; database not kept"
+cluster-route-3,2026-12-26,0132a36,qev_cluster,detailed route,60.6,,-6.5,0,100,,"M6 obstruction returned into the lane abstract before detailed routing; 91 of the 100 violations at the east edges of lanes 0 and 2"
