@@ -137,3 +137,44 @@ check, to free the machine. Its findings and what followed are given below.
   scan-capture constraints after routing inserted 263 buffers and left
   -439.8 ps at SS, so it was not kept; the paths between trees stay open.
 - lvs: 18 shorts, from the router violations of section 4.
+
+6. Final top
+============
+
+The top was built again on the changed RTL with the lane of run lane-eco-1
+(runs cluster-place-4 to cluster-eco-2). The ECO stage repaired setup,
+slew and hold on the extracted parasitics (setup +29.3 ps at SS, hold
++10.3 ps at FF in the flow's constraints) and routed the 56 nets of the
+violations again, which left 101.
+
+.. image:: img/qev_cluster_final.png
+   :width: 300
+
+The project's own checks of the final netlists read as follows.
+
+==============================  ==========================================  ===========
+Check                           Result                                      Limit
+==============================  ==========================================  ===========
+Chains (make check-chains)      8 chains of 4,621 to 4,626 flops, 0.11%     5%
+Scan shift simulation           PASS, 8 chains, 37,520 bits compared
+Flat setup, func and mbist, SS  -107.4 ps on the lockup hops into the       0
+                                lanes' scan inputs
+Flat hold, scan modes           -593.0 ps at SS, -399.3 ps at FF            0
+Flat insertion from clk, SS     573.6 ps at the latest register             595 ps
+Flat skew, SS                   119.6 ps, 82.2 to 84.3 ps in each lane      100, 80 ps
+SRAM clock lead, flat, SS       -12.0 to 17.8 ps (lanes), -4.4 to 32.8      20 to 30 ps
+                                ps (top)
+==============================  ==========================================  ===========
+
+The whole ``signoff run`` with ``--record`` read so far: lock, size,
+structure, design, coverage, equiv, gatesim (24 of 24 runs), mutants, rtl,
+placement, power, parasitics, corners and grid pass. Crossings failed on one
+entry of the configuration that the new case analysis had left without a
+crossing; the entry is removed, and a run of crossings alone passes 16 of
+16. LVS finds 2 shorts and slack misses hold in the scan modes, both on the
+pending list. Constrained, clocks, exceptions, sdc and macros pass. Drc found 53 M6.AUX.3
+(M6 may not bend) and 26 M6.S.1 markers at the lane pins on the east edges
+of lanes 0 and 2. Electrical failed on the slew of the ``test_mode`` net,
+0.870 ns at SS, and ir on a static drop of 2.98% on VDD and 4.47% on VSS against
+the top's share of 1.8%, worst over the north lanes; none of the three had
+a pending row in that run, and each now has one.

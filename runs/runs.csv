@@ -31,3 +31,4 @@ cluster-cts-3,2026-12-26,2045d51,qev_cluster,clock tree,3.8,0,13.2,,,,"branch me
 cluster-grt-3,2026-12-26,2045d51,qev_cluster,global route,0.1,0,14.3,0,,,
 cluster-route-2,2026-12-26,2045d51,qev_cluster,detailed route,60.6,,-6.5,0,3225,,"M6 obstruction cut around each lane pin: 3,149 M6 spacing violations at the cut edges; database not kept"
 cluster-route-3,2026-12-26,0132a36,qev_cluster,detailed route,60.6,,-6.5,0,100,,"M6 obstruction returned into the lane abstract before detailed routing; 91 of the 100 violations at the east edges of lanes 0 and 2"
+cluster-eco-2,2026-12-26,b04075b,qev_cluster,ECO and GDS,29.3,0,10.3,,101,,"setup, slew and hold repair on extracted parasitics; the 56 nets of the violations routed again, 101 violations left at the lanes' M6 pins"
