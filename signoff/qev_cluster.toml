@@ -141,13 +141,6 @@ to     = ["u_lane*.scan_in"]
 modes  = ["func", "mbist"]
 reason = "a chain's hop into a lane reaches only SI pins of flops that scan_en deselects, and scan_en is held low in this mode (scripts/check_scan_inputs.py)"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_lane*.scan_out"]
-to     = ["scan_out"]
-modes  = ["func", "mbist"]
-reason = "test_mode holds the lanes' scan outputs low outside the scan modes, and the scan_out ports are read only in scan shift"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
