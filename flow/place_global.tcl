@@ -35,6 +35,19 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 repair_design
 
+# Nets that the flow holds constant
+# A pin under case analysis carries no slew, so repair passes over the nets behind it. The mode
+# registers are constant in every mode, but their nets still switch when the mode is set, and
+# sign-off judges their slew (test_mode into the four lanes, 0.870 ns at SS in run cluster-eco-2).
+# Their case analysis is lifted for one more repair, then the constraints are read again.
+if {[string trim [env_or CASE_FREE_PINS ""]] ne ""} {
+    foreach pin $::env(CASE_FREE_PINS) {
+        unset_case_analysis [get_pins $pin]
+    }
+    repair_design
+    read_flow_constraints
+}
+
 # Checks
 # Port buffers are not on rows until detailed placement, which then checks the grid.
 connect_supplies 0

@@ -7,10 +7,13 @@ PNR_THREADS    ?= 6
 
 $(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb $(BUILD)/%/8_route.odb $(BUILD)/%/8_eco.odb $(BUILD)/%/9_final.odb: THREADS = $(PNR_THREADS)
 
-# 7 Clock tree and timing repair at SS and FF
-$(BUILD)/%/7_cts.odb: $(BUILD)/%/5_detail_place.odb flow/cts.tcl $$(wildcard flow/$$*/clock_*.tcl) $$(call constraints_of,$$*) $(stage_common)
+# 7 Clock tree and timing repair at SS and FF, then hold repair in the test modes where a level
+# names their constraints (flow/hold_test.tcl)
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/5_detail_place.odb flow/cts.tcl flow/hold_test.tcl $$(wildcard flow/$$*/clock_*.tcl) $$(call constraints_of,$$*) $(stage_common)
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(call run_openroad,flow/cts.tcl)
+	$(if $(TEST_HOLD_SDCS_$*),$(call openroad_env,$*) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/hold_test.tcl > $(@D)/logs/7_cts_test_hold.log 2>&1)
 
 # 8 Global routing, then detailed routing
 $(BUILD)/%/8_global_route.odb: $(BUILD)/%/7_cts.odb flow/route_global.tcl $$(call constraints_of,$$*) $(stage_common)

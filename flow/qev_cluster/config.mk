@@ -25,3 +25,7 @@ CTS_ARGS_qev_cluster      := -sink_clustering_enable -sink_clustering_size 20 -s
 BLOCK_GDS_qev_cluster     := $(BUILD)/qev_lane/9_final.gds
 CLOCK_ROOTS_qev_cluster   := core_clk fabric_clk
 ROUTE_ITERATIONS_qev_cluster := 10
+# Mode-register outputs whose nets get one repair without their case analysis (flow/place_global.tcl)
+CASE_FREE_PINS_qev_cluster := test_mode/QN
+# Test modes whose hold is repaired after the clock tree, capture first (flow/hold_test.tcl)
+TEST_HOLD_SDCS_qev_cluster := constraints/qev_cluster/scan_capture.sdc constraints/qev_cluster/scan_shift.sdc

@@ -10,17 +10,20 @@ set_voltage_domain -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2 and M5 and M6 straps in the strips and channels; M7 straps over the whole die,
-# which also cross the lanes' M6 supply pins; M8 and M9 straps under the bumps, which stand
-# 50 um apart on each rail, so the two rails alternate every 25 um. The M9 straps are the
-# supply pins under the bumps.
+# which also cross the lanes' M6 supply pins; M8 and M9 meshes of both rails every 10 um,
+# under the bumps, which stand 50 um apart on each rail, each on a strap of its rail. The M9
+# straps are the supply pins under the bumps. The deck allows M8 and M9 at most 2 um wide, and
+# M9 has 0.4 ohm a square: with one 1.6 um strap a rail every 50 um and one feed point a bump,
+# sign-off read 3.0% and 4.5% of static drop (run cluster-eco-2), so each rail now has five
+# straps in that pitch.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 3.2   -pitch 10.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 3.2   -pitch 10.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,7 +33,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes
-define_pdn_grid -name lane -macro -cells qev_lane -grid_over_boundary
+# The core grid keeps a halo from each lane, so that its M6 straps in the channels end short of
+# the lanes' M6 signal pins, which stand at the lane's own strap phase, not the top's. Straps
+# running up to the lane edge met those pins (router shorts and M6 bends at the east edges of
+# lanes 0 and 2 in run cluster-eco-2). M7 over the lanes is not cut, since the lanes do not block it.
+define_pdn_grid -name lane -macro -cells qev_lane -grid_over_boundary -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
