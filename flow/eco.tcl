@@ -79,8 +79,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Timing repair on the extracted parasitics
+# Setup is repaired to a margin, since rerouting the touched nets and sign-off's own extraction
+# read a few ps worse: the lane's ECO reached +0.1 ps here, -1.2 ps after its rerouting and
+# -8.1 ps at sign-off (res_out_ready into the result registers' enables).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
 repair_hold 10
 note [slack_line "after repair:"]
 
