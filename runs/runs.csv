@@ -32,3 +32,9 @@ cluster-grt-3,2026-12-26,2045d51,qev_cluster,global route,0.1,0,14.3,0,,,
 cluster-route-2,2026-12-26,2045d51,qev_cluster,detailed route,60.6,,-6.5,0,3225,,"M6 obstruction cut around each lane pin: 3,149 M6 spacing violations at the cut edges; database not kept"
 cluster-route-3,2026-12-26,0132a36,qev_cluster,detailed route,60.6,,-6.5,0,100,,"M6 obstruction returned into the lane abstract before detailed routing; 91 of the 100 violations at the east edges of lanes 0 and 2"
 cluster-eco-2,2026-12-26,b04075b,qev_cluster,ECO and GDS,29.3,0,10.3,,101,,"setup, slew and hold repair on extracted parasitics; the 56 nets of the violations routed again, 101 violations left at the lanes' M6 pins"
+lane-place-4,2026-12-26,cb49829,qev_lane,detailed placement,0.0,0,,,,,"rebuilt from an empty build folder on a new machine; chains of 1,016 and 1,017"
+lane-cts-4,2026-12-26,cb49829,qev_lane,clock tree,2.1,0,13.3,,,,"SRAM clock lead 24.3 to 26.2 ps after the tree"
+lane-grt-4,2026-12-26,cb49829,qev_lane,global route,2.6,0,14.9,0,,,
+lane-route-4,2026-12-26,cb49829,qev_lane,detailed route,-7.3,-29.7,9.5,0,0,,
+lane-eco-2,2026-12-26,cb49829,qev_lane,ECO and GDS,-1.2,,7.5,,0,,"repair to 0 ps: +0.1 ps, -1.2 ps after rerouting; sign-off slack -8.1 ps at SS on res_out_ready into the result registers (52 endpoints), whole run stopped there"
+lane-eco-3,2026-12-26,2b83753,qev_lane,ECO and GDS,57.5,0,7.5,,0,,"setup repaired to a 15 ps margin; whole sign-off run SIGNOFF PASS: setup +53.1 ps at SS, hold +7.5 ps at FF, 45.5 mW, recorded in runs/signoff.csv; mean register latency 216.3 ps at SS in the views"
