@@ -69,6 +69,11 @@ sessions_of      = $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CO
 # Flat timing, clock insertion and clock slew
 # ----------------------------------------------------------------------------
 
+# Each session reads the final netlists and parasitics, which are made here if they are missing.
+$(call sessions_of,qev_cluster,flat_timing) $(call sessions_of,qev_cluster,clock_insertion) \
+$(call sessions_of,qev_cluster,clock_slew): $(LANE_NETLIST) $(LANE_SPEF) $(CLUSTER_NETLIST) $(CLUSTER_SPEF)
+$(call sessions_of,qev_lane,clock_slew): $(LANE_NETLIST) $(LANE_SPEF)
+
 flat-timing: $(call sessions_of,qev_cluster,flat_timing)
 	@($(call measure_verdict,$^)) | tee $(BUILD)/qev_cluster/reports/flat_timing.txt; exit $${PIPESTATUS[0]}
 
@@ -93,6 +98,8 @@ figures_env      = FIGURES_DB=$(2) LEVEL=$(1) MACRO_HALO=$(MACRO_HALO_$(1)) UTIL
                    LIMIT_TOP_LAYER=$(call measure_limit,$(1),['routing']['top_layer'])
 run_openroad_check = openroad -no_init -no_splash -exit -threads $(STA_THREADS) $(1)
 
+figures-qev_lane: $(FIGURES_DB_qev_lane)
+figures-qev_cluster: $(FIGURES_DB_qev_cluster)
 figures-qev_lane figures-qev_cluster: figures-%: scripts/layout_figures.tcl measure-force
 	@mkdir -p $(BUILD)/$*/reports
 	@$(call figures_env,$*,$(FIGURES_DB_$*)) $(call run_openroad_check,scripts/layout_figures.tcl) \

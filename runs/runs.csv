@@ -38,3 +38,8 @@ lane-grt-4,2026-12-26,cb49829,qev_lane,global route,2.6,0,14.9,0,,,
 lane-route-4,2026-12-26,cb49829,qev_lane,detailed route,-7.3,-29.7,9.5,0,0,,
 lane-eco-2,2026-12-26,cb49829,qev_lane,ECO and GDS,-1.2,,7.5,,0,,"repair to 0 ps: +0.1 ps, -1.2 ps after rerouting; sign-off slack -8.1 ps at SS on res_out_ready into the result registers (52 endpoints), whole run stopped there"
 lane-eco-3,2026-12-26,2b83753,qev_lane,ECO and GDS,57.5,0,7.5,,0,,"setup repaired to a 15 ps margin; whole sign-off run SIGNOFF PASS: setup +53.1 ps at SS, hold +7.5 ps at FF, 45.5 mW, recorded in runs/signoff.csv; mean register latency 216.3 ps at SS in the views"
+cluster-place-5,2026-12-26,273d78a,qev_cluster,detailed placement,0.3,0,,,,,"lane views of lane-eco-2; M8 and M9 straps of 1.8 um every 10 um a rail, a 2.16 um grid halo round the lanes; the test_mode net repaired once without its case analysis"
+cluster-cts-4,2026-12-26,273d78a,qev_cluster,clock tree,4.9,0,14.0,,,,"branch means 541-555 ps at SS; 3,915 hold buffers in the flow constraints, then 7,192 in scan capture and scan shift (hold -649.7 ps at SS before, +56.0 after); SRAM clock lead 21.4 to 25.8 ps"
+cluster-grt-4,2026-12-26,273d78a,qev_cluster,global route,0.4,0,16.3,0,,,
+cluster-route-4,2026-12-26,273d78a,qev_cluster,detailed route,32.4,0,7.3,0,6,,"ten iterations; 6 violations, all M6 shorts of one net at the west edges of lanes 0 and 2 (100 at the lanes' M6 pins in cluster-route-3)"
+cluster-eco-3,2026-12-26,2b83753,qev_cluster,ECO and GDS,32.4,0,10.8,,6,,"the 8 nets of the violations routed again, the same 6 left; GDS with the lane of lane-eco-3"
