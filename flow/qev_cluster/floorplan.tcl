@@ -118,7 +118,24 @@ set pin_count [place_pin_file flow/pins/qev_cluster.pins $spans]
 puts "floorplan: $pin_count pins placed"
 
 # Power grid
+# While the grid is drawn, an M6 keep-out covers each lane and 1.08 um round it. The lanes are
+# linked by their routing abstract, which has no M6 obstruction, so without it the core M6 straps
+# ran across a lane wherever it has no M6 pin (a VDD and a VSS strap across lanes 0 and 1 at
+# y 34 um in run cluster-eco-3, shorted to the lanes' wiring), and ran up to the lanes' M6 signal
+# pins at their edges (100 router violations there in run cluster-route-3).
+set top_layer [[$block getTech] findLayer $::env(BLOCK_TOP_LAYER)]
+set keep_out  [expr {round(1.08 * $dbu)}]
+set grid_keep_outs {}
+dict for {index inst} $lanes {
+    set box [$inst getBBox]
+    lappend grid_keep_outs [odb::dbObstruction_create $block $top_layer \
+        [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+        [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+}
 source flow/qev_cluster/pdn.tcl
+foreach obstruction $grid_keep_outs {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Lane obstructions on M6
 # The lanes are linked by their routing abstract, without the M6 obstruction, which is placed here

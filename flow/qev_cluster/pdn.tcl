@@ -33,11 +33,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes
-# The core grid keeps a halo from each lane, so that its M6 straps in the channels end short of
-# the lanes' M6 signal pins, which stand at the lane's own strap phase, not the top's. Straps
-# running up to the lane edge met those pins (router shorts and M6 bends at the east edges of
-# lanes 0 and 2 in run cluster-eco-2). M7 over the lanes is not cut, since the lanes do not block it.
-define_pdn_grid -name lane -macro -cells qev_lane -grid_over_boundary -halo {2.16 2.16 2.16 2.16}
+# The grid's halo round each lane cuts the rails within 1.08 um of it; the floorplan keeps the
+# M6 straps off the lanes and 1.08 um from them. At 2.16 um the halo took the VDD rail of the row
+# just south of each lane, where the trunk buffers stand (9.7% static drop at clock_trunk_u_lane0,
+# run cluster-eco-3); the cells keep 2.16 um from the lanes, so no rail that a cell uses lies
+# within 1.08 um. M7 over the lanes is not cut, since the lanes do not block it.
+define_pdn_grid -name lane -macro -cells qev_lane -grid_over_boundary -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
