@@ -4,16 +4,6 @@
 
 source scripts/flat_load.tcl
 
-# Scan hops into the lanes
-# Outside the scan modes each chain's hop from a top lockup latch into a lane reaches only SI
-# pins of flops that the held-low scan enable deselects, which scripts/check_scan_inputs.py proves
-# on the lane's final netlist (make check-scan-inputs). Flat, the timer still checks the
-# half-cycle setup of those SI pins on the core clock, so the hops lose their setup check here,
-# as in the flow's constraints; sign-off's crossing entry for them gives the same reason.
-if {$level eq "qev_cluster" && $mode in {func mbist}} {
-    set_false_path -setup -through [get_pins {u_lane*/scan_in*}]
-}
-
 # Endpoints
 # A register that its active clock edge never reaches is left untimed without a word from the
 # timer, so each register clock pin must show that arrival.

@@ -13,35 +13,49 @@ cluster has 20 SRAM macros.
 
 ![Final lane](runs/img/qev_lane_final.png)
 
-The picture shows the final lane (`qev_lane`, run lane-eco-1, see `runs/`):
-the four column-buffer macros upright in the corners, the west pair mirrored
-so that each pair's pins face across the lane, the dispatch and result pins
-on the west and east edges and the clock pin at the middle of the south
-edge.
+The picture shows the final lane (`qev_lane`, run lane-eco-1, see `runs/`;
+the rebuilt lane of run lane-eco-3 has the same floorplan): the four
+column-buffer macros upright in the corners, the west pair mirrored so that
+each pair's pins face across the lane, the dispatch and result pins on the
+west and east edges and the clock pin at the middle of the south edge.
+
+![Final top](runs/img/qev_cluster_final.png)
+
+The second picture is the final top (`qev_cluster`, run cluster-eco-3): the
+four lanes in a 2 x 2 array, the staging and constant SRAMs in the west
+strip, the result SRAM in the east strip, and the AHB-Lite slave, MBIST,
+TAP and clock entry in the south strip.
 
 ## Status
 
-The lane is **signed off**: its whole `signoff run` on the final layout
-(run lane-eco-1, commit 1bf9f8c for the scripts, recorded in
-`runs/signoff.csv`) ends in SIGNOFF PASS with 28 checks passing. The design
-as a whole is **not signed off**, because the top is not. The top has been
-taken on the current RTL through placement with its scan chains, its own clock trunk, routing,
-the ECO stage and GDS (runs cluster-place-4 to cluster-eco-2, commit b04075b
-for the scripts), and its whole `signoff run` is recorded in
-`runs/signoff.csv`: it ends in SIGNOFF FAIL. Lock, size,
-structure, design, coverage, equiv, gatesim, mutants, rtl, placement,
-power, parasitics, corners, grid, macros, constrained, clocks, exceptions
-and sdc pass; LVS (2 shorts) and slack (hold in the scan modes) fail under
-their pending rows; crossings failed on
-a configuration entry left without a crossing, since removed and passed by
-a run of that check alone; drc (79 markers on M6 at the lane pins),
-electrical (the `test_mode` net's slew) and ir (the top's static drop)
-failed with no pending row, and now have one. No
-whole run has yet confirmed the pending list as it stands, so the verdict
-that it gives is not known.
+Both levels were last built from an empty build folder (runs lane-place-4
+to lane-eco-3 and cluster-place-5 to cluster-eco-3, recorded in
+`runs/2026-12-26-rebuild.rst`; `runs/runs.csv` gives each run's commit).
 
-What is closed and what is open is listed below. The records of this pass
-are `runs/2026-12-26-lane-eco.rst` and `runs/2026-12-26-cluster-route.rst`.
+The lane is **signed off**: the whole `signoff run` on the final lane of
+run lane-eco-3 (scripts of commit 2b83753) ends in SIGNOFF PASS with 28
+checks passing, recorded in `runs/signoff.csv`.
+
+The design as a whole is **not signed off**, because the top is not. The
+whole `signoff run` on the final top of run cluster-eco-3 (scripts of
+commit 2b83753, recorded in `runs/signoff.csv`) ends in SIGNOFF FAIL:
+23 checks pass, among them crossings, equiv, gatesim, clocks, power and
+electrical; slack, routing, lvs, drc and ir fail. The run failed outright
+only because electrical, which now passes, still had a pending row. Since
+that run:
+
+- the functional and MBIST constraints carry the flow's setup exception
+  through the lanes' scan inputs (the proof is `scripts/check_scan_inputs.py`),
+  which removes the one setup miss of that run (13.2 ps on a chain's hop
+  into lane 2); a run of slack, sdc, exceptions and constrained alone on the
+  same layout checks it;
+- the top's power grid keeps its M6 straps off the lanes (commit e4b4a5a):
+  the routing, LVS and DRC failures of the M6 straps across lanes 0 and 1
+  and the 9.7% VDD hot spot south of the lanes come from the floorplan of
+  run cluster-place-5. The top built with that grid has not been through a
+  whole sign-off run yet.
+
+What is closed and what is open is listed below.
 
 Closed, with its check passing in CI:
 
@@ -57,57 +71,61 @@ Closed, with its check passing in CI:
 - the lane flow through detailed placement with scan chains stitched, its
   floorplan and scan check
 - the project's own checks, each seen to fail on its bad inputs: chain
-  balance and lockups, the scan-input proof behind the flow's one timing
-  exception, the TAP sequence files
+  balance and lockups, the scan-input proof behind the flow's and the
+  functional modes' one timing exception, the TAP sequence files
 
-Signed off and checked outside CI on the final lane (run lane-eco-1):
+Signed off and checked outside CI on the final lane (run lane-eco-3):
 
-- the lane's whole `signoff run`: SIGNOFF PASS (setup +23.4 ps at SS, hold
-  +8.3 ps at FF, no router violation, DRC and LVS clean, 45.5 mW)
+- the lane's whole `signoff run`: SIGNOFF PASS (setup +53.1 ps at SS, hold
+  +7.5 ps at FF, no router violation, DRC and LVS clean, 45.5 mW)
 - the scan-input proof, the chain check (8 chains of 1,016 and 1,017 flops,
   a lockup latch at each end) and the scan shift simulation of all eight
   chains on the final netlist
 - the SLVT share (4.0% of cells), the routing layers (M1 to M6) and the
-  SRAM clock pins 24.3 to 26.2 ps ahead of their wrapper registers (DR-14)
+  SRAM clock pins 24.3 to 26.2 ps ahead of their wrapper registers after
+  the tree (DR-14)
 
-Built and checked outside CI on the final top (run cluster-eco-2):
+Built and checked outside CI on the final top (run cluster-eco-3):
 
 - the top's own clock trunk from the south-west clock pin to the four lane
   pins and seven region taps, with no clock gate ahead of the lanes, and
-  the SRAM clock pins 23.4 to 29.0 ps ahead of their wrapper registers
+  the SRAM clock pins 21.4 to 25.8 ps ahead of their wrapper registers
+  after the tree
+- hold in scan shift and scan capture, repaired after the tree
+  (`flow/hold_test.tcl`): sign-off hold +4.7 ps
 - the chain check (8 chains of 4,621 to 4,626 flops through the top segments
   and chain k of each lane, 40 boundary crossings and 2 clock-tree changes,
   each with a lockup latch) and the scan shift simulation of all eight
   chains on the final netlists of both levels
 - flat timing of both levels' final netlists and parasitics in every mode
-  at SS and FF, and the flat clock insertion from the cluster clock pin
-  (573.6 ps at the latest register, against 595); their misses are open
-  below
+  at SS and FF (setup +32.4 ps at SS, hold +7.5 ps at FF), and from the
+  cluster clock pin in the functional modes at SS: insertion 543.5 ps
+  (limit 595), skew 95.9 ps across the hierarchy (limit 100) and 67.8 to
+  69.7 ps within each lane (limit 80)
+- the MBIST and TAP exit simulations on the final netlists of both levels
+  (`make exit`): a full MBIST run of all 20 macros in 5,273 cycles with no
+  failing macro, a planted fault found in a lane macro and in a top macro,
+  IDCODE, BYPASS and scan-mode select
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's routing: 101 router violations at the east edges of lanes 0
-  and 2, where the lane-to-lane buses leave the lanes' M6 pins, and with
-  them 2 LVS shorts and 79 DRC markers on M6
-- hold in scan shift and scan capture on the paths between the clock trees,
-  which all carry `tck` in test mode (-593 ps at SS from `mbist_run` into its
-  synchronizer on the core tree), 105 ps of removal from `hresetn` in scan
-  capture, and 44 ps of output hold at `hrdata[7]`
-- the `test_mode` net into the four lanes, left unbuffered by every flow
-  mode, at 0.870 ns of slew against 0.32
-- static IR drop at the top, 2.98% on VDD and 4.47% on VSS against the top's
-  1.8% share, worst over the north lanes
-- flat, the half-cycle hops from the top's lockup latches into the lanes'
-  scan inputs miss setup by 107.4 ps in the functional and MBIST modes,
-  the skew is 119.6 ps across the hierarchy (limit 100) and 82 to 84 ps in
-  each lane (limit 80), and the SRAM clock pins lead their wrapper
-  registers by -12.0 to 32.8 ps against 20 to 30 ps
-- the lane's final utilization of 57.3% against 54%, and the top's outline:
+- the top's routing: 6 router violations, M6 shorts of one net
+  (`row_dsp_lane[0]`) at the west edges of lanes 0 and 2, and the shorts,
+  LVS shorts and DRC markers of the core M6 straps across lanes 0 and 1
+  (cause found and changed in commit e4b4a5a, not yet confirmed by a whole
+  run)
+- static IR drop at the top: 9.71% on VDD at the trunk buffer south of
+  lane 0 (the rail that the grid's 2.16 um halo removed), 2.07% on VSS at
+  the centre of lane 3, against the top's 1.8% share
+- the clock tree in the scan modes, where it carries tck through the test
+  multiplexer: insertion 794.9 ps from the tck pin, skew 111.1 ps across the
+  hierarchy and 83.1 to 84.9 ps within the lanes at SS
+- the SRAM clock lead read flat with the routed parasitics: -13.3 to
+  16.3 ps in the lanes and -25.4 to 17.9 ps at the top, against 20 to 30 ps
+- the lane's final utilization of 57.5% against 54%, and the top's outline:
   the lane is larger than planned (about 48,000 cells against 26,000), so
   the die is 422.87 x 336.69 um against 360 x 295 um
-- the exit simulations (MBIST, planted fault, IDCODE, BYPASS, scan-mode
-  select) on the final netlists and the top's hand-off views were not run
-  in this pass; they pass on the synthesized netlists
+- the top's hand-off views (`make all`) were not written in this pass
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
@@ -119,23 +137,22 @@ names the run it comes from, and `runs/runs.csv` gives the commit of each run.
 | Bench runs | all pass | lane and cluster, every run | `signoff run --only bench` in CI |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 16 of 20, cluster 29 of 30 and 18 of 20 | `signoff run --only mutants` in CI |
 | Line and branch coverage | 90% | lane 100% and 100%, cluster 99.3% and 99.0% | `signoff run --only coverage` in CI |
-| Lane cells | planned 26,000 (limit file 52,000 at synthesis) | 47,667 synthesized, 57,316 placed with the tree and repair | runs lane-synth-2 and lane-eco-1 |
-| Lane utilization, project definition | 54% | 50.3% placed, 57.3% final | floorplan check and figures script, runs lane-place-3 and lane-eco-1 |
-| Lane utilization, macros counted | | 68.1% final | figures script, run lane-eco-1 |
-| SLVT share | at most 28% | lane 4.0% of cells | figures script, run lane-eco-1 |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%); cluster 4,621 to 4,626 (0.11%) | chain check, run lane-eco-1 and cluster-eco-2 |
-| Lane setup and hold slack, sign-off | 0 | +23.4 ps setup at SS, +8.3 ps hold at FF | run lane-eco-1 |
-| Lane router violations, DRC, LVS | 0 | 0, clean, clean | run lane-eco-1 |
-| Lane power at the sign-off workload | | 45.5 mW | run lane-eco-1 |
-| Lane clock insertion and skew, own pin | 285 ps budget, 80 ps | 198 to 260 ps, skew 62.2 ps at SS after the tree | run lane-cts-3 |
-| SRAM clock lead | 20 to 30 ps | lane 24.3 to 26.2 ps, top 23.4 to 29.0 ps after the tree | runs lane-cts-3 and cluster-cts-3 |
-| Top setup and hold slack, sign-off | 0 | functional and MBIST modes met; scan shift and capture hold -593 ps at SS | run cluster-eco-2 |
-| Top router violations | 0 | 101 | run cluster-eco-2 |
-| Clock insertion from the cluster pin | at most 595 ps | 573.6 ps at the latest register, flat at SS | `make clock-insertion`, run cluster-eco-2 |
-| Skew across the hierarchy and within a lane | 100 ps, 80 ps | 119.6 ps and 82.2 to 84.3 ps, flat at SS | `make clock-insertion`, run cluster-eco-2 |
-| Top channels | at most 12 um | 11.83 um | floorplan, run cluster-place-4 |
-| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane 0.40% from its M6 pins (run lane-eco-1); top 2.98% on VDD and 4.47% on VSS against its 1.8% share (run cluster-eco-2) | sign-off `ir` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the synthesized netlists; not run on the final ones | exit simulation `make exit-mbist` |
+| Lane cells | planned 26,000 (limit file 52,000 at synthesis) | 47,667 synthesized, 55,696 standard cells final | run lane-eco-3 |
+| Lane utilization, project definition | 54% | 57.5% final | figures script, run lane-eco-3 |
+| SLVT share | at most 28% | lane 4.0%, top 2.5% of cells | figures script, runs lane-eco-3 and cluster-eco-3 |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%); cluster 4,621 to 4,626 (0.11%) | chain check, runs lane-eco-3 and cluster-eco-3 |
+| Lane setup and hold slack, sign-off | 0 | +53.1 ps setup at SS, +7.5 ps hold at FF | run lane-eco-3 |
+| Lane router violations, DRC, LVS | 0 | 0, clean, clean | run lane-eco-3 |
+| Lane power at the sign-off workload | | 45.5 mW | run lane-eco-3 |
+| Top setup and hold slack, sign-off | 0 | hold +4.7 ps; setup -13.2 ps on one scan hop, false in the functional modes by the proven exception added since | run cluster-eco-3 |
+| Top router violations | 0 | 6 | run cluster-eco-3 |
+| Top power at the sign-off workload | | 213.1 mW | run cluster-eco-3 |
+| Clock insertion from the cluster pin | at most 595 ps | 543.5 ps at SS, flat | `make clock-insertion`, run cluster-eco-3 |
+| Skew across the hierarchy and within a lane | 100 ps, 80 ps | 95.9 ps and 67.8 to 69.7 ps at SS, flat, functional modes | `make clock-insertion`, run cluster-eco-3 |
+| SRAM clock lead | 20 to 30 ps | after the trees: lane 24.3 to 26.2 ps, top 21.4 to 25.8 ps; flat on the routed layouts: -13.3 to 16.3 and -25.4 to 17.9 ps | runs lane-cts-4, cluster-cts-4, cluster-eco-3 |
+| Top channels | at most 12 um | 10.64 um between the lanes of a row, 11.79 um between the rows | figures script, run cluster-eco-3 |
+| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane 0.38% from its M6 pins (run lane-eco-3); top 9.71% on VDD at one hot spot and 2.07% on VSS (run cluster-eco-3) | sign-off `ir` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists | `make exit-mbist`, run cluster-eco-3 |
 
 
 `WORD_BITS` is 32. The lane synthesizes to about 48,000 cells, nearly twice
