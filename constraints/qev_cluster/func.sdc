@@ -29,11 +29,14 @@ set_case_analysis 0 [get_ports scan_en]
 # low with test_mode, so no chain path is timed on the functional clocks.
 set_case_analysis 0 [get_ports scan_in*]
 set_case_analysis 0 [get_pins u_lane*/scan_out*]
-# A chain's hop from a top lockup latch into a lane reaches only SI pins of lane flops that the
-# held-low scan enable deselects, which scripts/check_scan_inputs.py proves on the lane's final
-# netlist (make check-scan-inputs), so the hop's half-cycle setup on clk is false here. Hops that
-# start on the fabric tree keep their crossing's bound.
-set_false_path -setup -from [get_clocks clk] -through [get_pins {u_lane*/scan_in*}]
+# The hops exist once the chains are stitched, so the synthesized netlist has none.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    # A chain's hop from a top lockup latch into a lane reaches only SI pins of lane flops that
+    # the held-low scan enable deselects, which scripts/check_scan_inputs.py proves on the lane's
+    # final netlist (make check-scan-inputs), so the hop's half-cycle setup on clk is false here.
+    # Hops that start on the fabric tree keep their crossing's bound.
+    set_false_path -setup -from [get_clocks clk] -through [get_pins {u_lane*/scan_in*}]
+}
 
 # Ports
 set scan_clock  tck
