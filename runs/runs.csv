@@ -43,3 +43,8 @@ cluster-cts-4,2026-12-26,273d78a,qev_cluster,clock tree,4.9,0,14.0,,,,"branch me
 cluster-grt-4,2026-12-26,273d78a,qev_cluster,global route,0.4,0,16.3,0,,,
 cluster-route-4,2026-12-26,273d78a,qev_cluster,detailed route,32.4,0,7.3,0,6,,"ten iterations; 6 violations, all M6 shorts of one net at the west edges of lanes 0 and 2 (100 at the lanes' M6 pins in cluster-route-3)"
 cluster-eco-3,2026-12-26,2b83753,qev_cluster,ECO and GDS,32.4,0,10.8,,6,,"the 8 nets of the violations routed again, the same 6 left; GDS with the lane of lane-eco-3"
+cluster-place-6,2026-12-26,e4b4a5a,qev_cluster,detailed placement,0.3,0,,,,,"lane views of lane-eco-3; the grid drawn with an M6 keep-out over each lane and 1.08 um round it, and a 1.08 um halo for the rails: no core M6 shape over a lane"
+cluster-cts-5,2026-12-26,e4b4a5a,qev_cluster,clock tree,4.9,0,14.0,,,,"as cluster-cts-4: 3,915 hold buffers, then 7,192 in the scan modes (hold -649.7 ps at SS before, +56.0 after)"
+cluster-grt-5,2026-12-26,e4b4a5a,qev_cluster,global route,0.4,0,15.8,0,,,
+cluster-route-5,2026-12-26,e4b4a5a,qev_cluster,detailed route,32.9,0,7.9,0,6,,"ten iterations; the same 6 M6 shorts of row_dsp_lane[0] at the west edges of lanes 0 and 2"
+cluster-eco-4,2026-12-26,e4b4a5a,qev_cluster,ECO and GDS,32.9,0,10.1,,6,,"the 8 nets of the violations routed again, the same 6 left"
