@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =================================================================
-Runs lane-place-4 to lane-eco-3, cluster-place-5 to cluster-eco-3
+Runs lane-place-4 to lane-eco-3, cluster-place-5 to cluster-eco-4
 =================================================================
 
 Both levels were built again from an empty build folder on a new machine,
@@ -155,3 +155,25 @@ TAP exit, final netlists        IDCODE 1051e001, BYPASS, scan-mode select   pass
 
 The flat timing of this table ran with the scan-hop exception set in the
 timing script itself; it now comes from the mode constraints.
+
+4. Top on the grid kept off the lanes
+=====================================
+
+The top was built again at commit e4b4a5a (runs cluster-place-6 to
+cluster-eco-4): placement, tree and test-mode hold repair came out as
+before; detailed routing and the ECO left the same 6 violations of
+``row_dsp_lane[0]``. Its whole ``signoff run`` (recorded in
+``runs/signoff.csv``) passes 25 checks, among them slack (setup +32.9 ps,
+hold +2.3 ps), electrical, drc, crossings, equiv, gatesim, clocks and power
+(213.0 mW). Routing (the 6 violations and 3 shorts of that net), lvs
+(1 short, the same net) and ir (2.08% on VSS at the centre of lane 3; VDD
+passes) are open under their pending rows; drc passed under a pending row,
+which made the verdict SIGNOFF FAIL, and the row is removed.
+
+On its final netlists: flat timing passes in every mode at SS and FF
+(setup +32.9 ps at SS, hold +7.5 ps at FF); from the clk pin in func at SS,
+insertion 541.9 ps, skew 94.1 ps, 67.8 to 69.6 ps within the lanes; the
+SRAM lead reads -13.3 to 16.3 ps in the lanes and -24.1 to 16.4 ps at the
+top; the chain check, the scan shift of all eight chains (37,520 bits) and
+the MBIST and TAP exit simulations pass as in section 3; the hand-off views
+of both levels are written (``make all``).

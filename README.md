@@ -29,7 +29,7 @@ TAP and clock entry in the south strip.
 ## Status
 
 Both levels were last built from an empty build folder (runs lane-place-4
-to lane-eco-3 and cluster-place-5 to cluster-eco-3, recorded in
+to lane-eco-3 and cluster-place-5 to cluster-eco-4, recorded in
 `runs/2026-12-26-rebuild.rst`; `runs/runs.csv` gives each run's commit).
 
 The lane is **signed off**: the whole `signoff run` on the final lane of
@@ -37,23 +37,20 @@ run lane-eco-3 (scripts of commit 2b83753) ends in SIGNOFF PASS with 28
 checks passing, recorded in `runs/signoff.csv`.
 
 The design as a whole is **not signed off**, because the top is not. The
-whole `signoff run` on the final top of run cluster-eco-3 (scripts of
-commit 2b83753, recorded in `runs/signoff.csv`) ends in SIGNOFF FAIL:
-23 checks pass, among them crossings, equiv, gatesim, clocks, power and
-electrical; slack, routing, lvs, drc and ir fail. The run failed outright
-only because electrical, which now passes, still had a pending row. Since
-that run:
+whole `signoff run` on the final top of run cluster-eco-4 (scripts of
+commit e4b4a5a, recorded in `runs/signoff.csv`) passes 25 checks, among
+them slack (setup +32.9 ps, hold +2.3 ps), electrical, drc, crossings,
+equiv, gatesim, clocks and power (213.0 mW). Routing (6 router violations
+and 3 shorts of one net at the west edges of lanes 0 and 2), lvs (1 short,
+the same net) and ir (2.08% on VSS at the centre of lane 3, against the
+top's 1.8% share) fail under their pending rows. The verdict was SIGNOFF
+FAIL only because drc, which now passes, still had a pending row; that row
+is removed, and no whole run has yet confirmed the list as it stands.
 
-- the functional and MBIST constraints carry the flow's setup exception
-  through the lanes' scan inputs (the proof is `scripts/check_scan_inputs.py`),
-  which removes the one setup miss of that run (13.2 ps on a chain's hop
-  into lane 2); a run of slack, sdc, exceptions and constrained alone on the
-  same layout checks it;
-- the top's power grid keeps its M6 straps off the lanes (commit e4b4a5a):
-  the routing, LVS and DRC failures of the M6 straps across lanes 0 and 1
-  and the 9.7% VDD hot spot south of the lanes come from the floorplan of
-  run cluster-place-5. The top built with that grid has not been through a
-  whole sign-off run yet.
+The run before it (cluster-eco-3) showed the core M6 straps running across
+lanes 0 and 1 (LVS, DRC and routing shorts) and a 9.7% VDD hot spot south
+of the lanes; commit e4b4a5a keeps the grid's M6 off the lanes and cuts the
+rails only within 1.08 um of them, and run cluster-eco-4 has neither.
 
 What is closed and what is open is listed below.
 
@@ -85,38 +82,39 @@ Signed off and checked outside CI on the final lane (run lane-eco-3):
   SRAM clock pins 24.3 to 26.2 ps ahead of their wrapper registers after
   the tree (DR-14)
 
-Built and checked outside CI on the final top (run cluster-eco-3):
+Built and checked outside CI on the final top (run cluster-eco-4; the figures below that name cluster-eco-3 come from the run before it):
 
 - the top's own clock trunk from the south-west clock pin to the four lane
   pins and seven region taps, with no clock gate ahead of the lanes, and
   the SRAM clock pins 21.4 to 25.8 ps ahead of their wrapper registers
   after the tree
 - hold in scan shift and scan capture, repaired after the tree
-  (`flow/hold_test.tcl`): sign-off hold +4.7 ps
+  (`flow/hold_test.tcl`): sign-off hold +2.3 ps
 - the chain check (8 chains of 4,621 to 4,626 flops through the top segments
   and chain k of each lane, 40 boundary crossings and 2 clock-tree changes,
   each with a lockup latch) and the scan shift simulation of all eight
   chains on the final netlists of both levels
 - flat timing of both levels' final netlists and parasitics in every mode
-  at SS and FF (setup +32.4 ps at SS, hold +7.5 ps at FF), and from the
-  cluster clock pin in the functional modes at SS: insertion 543.5 ps
-  (limit 595), skew 95.9 ps across the hierarchy (limit 100) and 67.8 to
-  69.7 ps within each lane (limit 80)
+  at SS and FF (setup +32.9 ps at SS, hold +7.5 ps at FF), and from the
+  cluster clock pin in the functional modes at SS: insertion 541.9 ps
+  (limit 595), skew 94.1 ps across the hierarchy (limit 100) and 67.8 to
+  69.6 ps within each lane (limit 80)
 - the MBIST and TAP exit simulations on the final netlists of both levels
   (`make exit`): a full MBIST run of all 20 macros in 5,273 cycles with no
   failing macro, a planted fault found in a lane macro and in a top macro,
-  IDCODE, BYPASS and scan-mode select
+  IDCODE, BYPASS and scan-mode select (run cluster-eco-4)
+- the hand-off views of both levels (`make all`): GDS, LEF, Liberty at SS,
+  TT and FF, netlist, parasitics and the SDC of each mode (runs lane-eco-3
+  and cluster-eco-4)
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's routing: 6 router violations, M6 shorts of one net
-  (`row_dsp_lane[0]`) at the west edges of lanes 0 and 2, and the shorts,
-  LVS shorts and DRC markers of the core M6 straps across lanes 0 and 1
-  (cause found and changed in commit e4b4a5a, not yet confirmed by a whole
-  run)
-- static IR drop at the top: 9.71% on VDD at the trunk buffer south of
-  lane 0 (the rail that the grid's 2.16 um halo removed), 2.07% on VSS at
-  the centre of lane 3, against the top's 1.8% share
+- the top's routing: 6 router violations and 3 shorts, M6 shorts of one net
+  (`row_dsp_lane[0]`, one inverter driving the pins of lanes 0 and 2) at
+  the west edges of lanes 0 and 2, and with them 1 LVS short (run
+  cluster-eco-4)
+- static IR drop at the top: 2.08% on VSS at the centre of lane 3, against
+  the top's 1.8% share; VDD passes (run cluster-eco-4)
 - the clock tree in the scan modes, where it carries tck through the test
   multiplexer: insertion 794.9 ps from the tck pin, skew 111.1 ps across the
   hierarchy and 83.1 to 84.9 ps within the lanes at SS
@@ -125,7 +123,6 @@ Open, each listed in `signoff/pending` with its figure:
 - the lane's final utilization of 57.5% against 54%, and the top's outline:
   the lane is larger than planned (about 48,000 cells against 26,000), so
   the die is 422.87 x 336.69 um against 360 x 295 um
-- the top's hand-off views (`make all`) were not written in this pass
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
@@ -144,15 +141,15 @@ names the run it comes from, and `runs/runs.csv` gives the commit of each run.
 | Lane setup and hold slack, sign-off | 0 | +53.1 ps setup at SS, +7.5 ps hold at FF | run lane-eco-3 |
 | Lane router violations, DRC, LVS | 0 | 0, clean, clean | run lane-eco-3 |
 | Lane power at the sign-off workload | | 45.5 mW | run lane-eco-3 |
-| Top setup and hold slack, sign-off | 0 | hold +4.7 ps; setup -13.2 ps on one scan hop, false in the functional modes by the proven exception added since | run cluster-eco-3 |
-| Top router violations | 0 | 6 | run cluster-eco-3 |
-| Top power at the sign-off workload | | 213.1 mW | run cluster-eco-3 |
+| Top setup and hold slack, sign-off | 0 | setup +32.9 ps, hold +2.3 ps | run cluster-eco-4 |
+| Top router violations | 0 | 6 | run cluster-eco-4 |
+| Top power at the sign-off workload | | 213.0 mW | run cluster-eco-4 |
 | Clock insertion from the cluster pin | at most 595 ps | 543.5 ps at SS, flat | `make clock-insertion`, run cluster-eco-3 |
 | Skew across the hierarchy and within a lane | 100 ps, 80 ps | 95.9 ps and 67.8 to 69.7 ps at SS, flat, functional modes | `make clock-insertion`, run cluster-eco-3 |
 | SRAM clock lead | 20 to 30 ps | after the trees: lane 24.3 to 26.2 ps, top 21.4 to 25.8 ps; flat on the routed layouts: -13.3 to 16.3 and -25.4 to 17.9 ps | runs lane-cts-4, cluster-cts-4, cluster-eco-3 |
 | Top channels | at most 12 um | 10.64 um between the lanes of a row, 11.79 um between the rows | figures script, run cluster-eco-3 |
-| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane 0.38% from its M6 pins (run lane-eco-3); top 9.71% on VDD at one hot spot and 2.07% on VSS (run cluster-eco-3) | sign-off `ir` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists | `make exit-mbist`, run cluster-eco-3 |
+| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane 0.38% from its M6 pins (run lane-eco-3); top VDD within its share, 2.08% on VSS (run cluster-eco-4; 9.71% VDD hot spot in cluster-eco-3) | sign-off `ir` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists | `make exit-mbist`, run cluster-eco-4 |
 
 
 `WORD_BITS` is 32. The lane synthesizes to about 48,000 cells, nearly twice
