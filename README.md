@@ -117,12 +117,14 @@ Open, each listed in `signoff/pending` with its figure:
   the top's 1.8% share; VDD passes (run cluster-eco-4)
 - the clock tree in the scan modes, where it carries tck through the test
   multiplexer: insertion 794.9 ps from the tck pin, skew 111.1 ps across the
-  hierarchy and 83.1 to 84.9 ps within the lanes at SS
+  hierarchy and 83.1 to 84.9 ps within the lanes at SS (run cluster-eco-3)
 - the SRAM clock lead read flat with the routed parasitics: -13.3 to
   16.3 ps in the lanes and -25.4 to 17.9 ps at the top, against 20 to 30 ps
+  (run cluster-eco-3; -24.1 to 16.4 ps at the top in cluster-eco-4)
 - the lane's final utilization of 57.5% against 54%, and the top's outline:
   the lane is larger than planned (about 48,000 cells against 26,000), so
-  the die is 422.87 x 336.69 um against 360 x 295 um
+  the die is 422.87 x 336.69 um against 360 x 295 um (runs lane-eco-3 and
+  cluster-eco-4)
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
