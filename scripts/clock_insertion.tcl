@@ -48,13 +48,35 @@ proc mean {values} {
 # Latencies
 # ----------------------------------------------------------------------------
 
-# A sink's latency is taken midway between its early and late arrival, the late one being shown beside it.
+# Insertion and skew are read on one edge, the rising edge of the clock at its source, as it
+# arrives at every sink: a lockup latch opens on the falling edge, whose arrival differs from the
+# rising one's by the rise and fall delays of the whole tree, and that difference is no skew. The
+# latches' falling-edge latencies are shown apart. A sink's latency is taken midway between its
+# early and late arrival, the late one being shown beside it.
+proc rising_edge_latencies {pin} {
+    global edge_times
+    sta::redirect_string_begin
+    report_arrival $pin
+    set arrivals [sta::redirect_string_end]
+    set found {}
+    foreach {line clock rise fall} [regexp -all -inline -line {^\((\S+) \^\) r (\S+) f (\S+)} $arrivals] {
+        if {![regexp {^(-?[0-9.]+):(-?[0-9.]+)$} $rise -> early late] &&
+            ![regexp {^(-?[0-9.]+):(-?[0-9.]+)$} $fall -> early late]} {
+            continue
+        }
+        set edge [dict get $edge_times $clock ^]
+        dict set found $clock [list [expr {$early - $edge}] [expr {$late - $edge}]]
+    }
+    return $found
+}
+
 set clocks {}
 set unclocked {}
+set latch_latencies {}
 foreach {kind sinks} [list register $registers sram $srams] {
     dict for {group pins} $sinks {
         foreach pin $pins {
-            set found [clock_latencies $pin]
+            set found [rising_edge_latencies $pin]
             if {![dict size $found]} {
                 lappend unclocked [get_full_name $pin]
             }
@@ -62,8 +84,18 @@ foreach {kind sinks} [list register $registers sram $srams] {
                 lassign $times early late
                 dict lappend clocks $clock $kind $group [get_full_name $pin] [expr {($early + $late) / 2}] $late
             }
+            if {$kind eq "register" && [active_transition $pin] eq "f"} {
+                dict for {clock times} [clock_latencies $pin] {
+                    lassign $times early late
+                    dict lappend latch_latencies $clock [expr {($early + $late) / 2}]
+                }
+            }
         }
     }
+}
+dict for {clock times} $latch_latencies {
+    puts [format "INFO %s in %s at %s: %d sinks open on the falling edge (lockup latches), its latency %.1f to %.1f ps" \
+              $clock $mode $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 set register_count [tcl::mathop::+ {*}[lmap pins [dict values $registers] {llength $pins}]]
 set sram_count     [tcl::mathop::+ 0 {*}[lmap pins [dict values $srams] {llength $pins}]]
@@ -76,6 +108,7 @@ foreach clock [dict keys $clocks] {
     set entries [dict get $clocks $clock]
     set register_latencies {}
     set by_group {}
+    set latency_of {}
     set sram_by_group {}
     set worst_late -1e30
     set worst_pin ""
@@ -83,6 +116,7 @@ foreach clock [dict keys $clocks] {
         if {$kind eq "register"} {
             lappend register_latencies $latency
             dict lappend by_group $group $latency
+            dict set latency_of $pin $latency
             if {$late_latency > $worst_late} {
                 set worst_late $late_latency
                 set worst_pin $pin
@@ -123,24 +157,38 @@ foreach clock [dict keys $clocks] {
         }
     }
 
-    # SRAM clock lead over the mean of the registers beside it
+    # SRAM clock lead over the mean of its wrapper's registers
+    # The wrapper is the instance that holds the macro (NAME.u_macro); its registers are the
+    # register clock pins whose names begin with the wrapper's name and a dot.
     dict for {group pins} $sram_by_group {
-        if {![dict exists $by_group $group]} {
-            continue
-        }
-        set register_mean [mean [dict get $by_group $group]]
         set leads {}
         foreach entry $pins {
             lassign $entry pin latency
-            set lead [expr {$register_mean - $latency}]
+            if {![regexp {^(.*)\.u_macro/[^/]+$} $pin -> wrapper]} {
+                result 0 "sram_lead: $pin is not the clock pin of a wrapper's u_macro"
+                continue
+            }
+            set wrapper_latencies [dict values [dict filter $latency_of script {name value} {
+                expr {[string first "$wrapper." $name] == 0}
+            }]]
+            if {![llength $wrapper_latencies]} {
+                result 0 "sram_lead: no register clock pin in the wrapper $wrapper of $pin"
+                continue
+            }
+            set wrapper_mean [mean $wrapper_latencies]
+            set lead [expr {$wrapper_mean - $latency}]
             lappend leads $lead
-            puts $report [format "%-12s SRAM %-48s latency %7.1f ps  lead %6.1f ps" $group $pin $latency $lead]
+            puts $report [format "%-12s SRAM %-48s latency %7.1f ps  wrapper %d registers mean %7.1f ps  lead %6.1f ps" \
+                              $group $pin $latency [llength $wrapper_latencies] $wrapper_mean $lead]
+        }
+        if {![llength $leads]} {
+            continue
         }
         set low  [tcl::mathfunc::min {*}$leads]
         set high [tcl::mathfunc::max {*}$leads]
         result [expr {$low >= $lead_low && $high <= $lead_high}] \
-            [format "sram_lead_ps %.1f to %.1f for %d SRAMs in %s against a register mean of %.1f, %s in %s at %s (%.0f to %.0f)" \
-                 $low $high [llength $leads] $group $register_mean $clock $mode $corner $lead_low $lead_high]
+            [format "sram_lead_ps %.1f to %.1f for %d SRAMs in %s over their wrappers' register means, %s in %s at %s (%.0f to %.0f)" \
+                 $low $high [llength $leads] $group $clock $mode $corner $lead_low $lead_high]
     }
 
     # Lane clock pins, against the budget of the plan

@@ -88,3 +88,95 @@ foreach iterm $loads {
 }
 puts [format "clock entry: core_clk from %s (%s) at (%.1f, %.1f) um, %d repeaters on the clk port wire" \
     [$mux getName] [[$mux getMaster] getName] [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}] $count]
+
+# Test clock entry
+# In the scan modes tck reaches the core tree through the gate that selects it, which synthesis
+# shares between the core and fabric multiplexers. The core multiplexer gets a copy of that gate
+# beside it, fed from the tck pin by repeaters as the clk side is. The TAP's own registers move to
+# a net of their own, rooted in a buffer at the pin, so that the tree builder, which takes every
+# net into a clock pin, no longer sees the multiplexer's branch: with the TAP's registers and the
+# gate on one net, it balanced that branch against them with nine delay buffers, and the core tree
+# carried tck 251 ps later than clk (insertion 792.9 ps from tck at SS against 541.9 ps from clk,
+# run cluster-eco-4).
+set tck_net [[$block findBTerm tck] getNet]
+set select  ""
+foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set gate_output [[$iterm getNet] getFirstOutput]
+    if {$gate_output eq "NULL"} continue
+    foreach input [[$gate_output getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] eq $tck_net} {
+            set select    [$gate_output getInst]
+            set mux_input $iterm
+        }
+    }
+}
+if {$select eq ""} {
+    error "clock entry: no gate between tck and [$mux getName]"
+}
+
+# The copy of the select gate, beside the multiplexer, on the other side from the clk gates
+set copy [odb::dbInst_create $block [$select getMaster] [$select getName]_core]
+set copy_output [odb::dbNet_create $block [$select getName]_core_out]
+$copy_output setSigType CLOCK
+foreach iterm [$select getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_output
+    } else {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+}
+$mux_input disconnect
+$mux_input connect $copy_output
+$copy setOrient [$row getOrient]
+$copy setLocation [expr {[[$mux getBBox] xMin] - [[$copy getMaster] getWidth] - $site_width}] [[$row getBBox] yMin]
+$copy setPlacementStatus PLACED
+
+# The TAP's registers on a net of their own
+set tap_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] tck_tap_root]
+set tap_net  [odb::dbNet_create $block tck_tap]
+$tap_net setSigType CLOCK
+[$tap_root findITerm Y] connect $tap_net
+set tck_box [[$block findBTerm tck] getBBox]
+set tck_x   [$tck_box xMin]
+set tck_y   [$tck_box yMax]
+set tap_loads 0
+foreach iterm [$tck_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $select && [$iterm getInst] ne $copy} {
+        $iterm disconnect
+        $iterm connect $tap_net
+        incr tap_loads
+    }
+}
+[$tap_root findITerm A] connect $tck_net
+$tap_root setLocation $tck_x $tck_y
+$tap_root setPlacementStatus PLACED
+
+# Repeaters from the tck pin to the copy
+set copy_tck_input ""
+foreach iterm [$copy getITerms] {
+    if {[$iterm getNet] eq $tck_net} {
+        set copy_tck_input $iterm
+    }
+}
+lassign [$copy_tck_input getAvgXY] ok copy_x copy_y
+set tck_count [expr {(abs($copy_x - $tck_x) + abs($copy_y - $tck_y) + $spacing - 1) / $spacing - 1}]
+set net $tck_net
+for {set index 0} {$index < $tck_count} {incr index} {
+    set inst   [odb::dbInst_create $block $repeater test_clock_entry_$index]
+    set output [odb::dbNet_create $block test_clock_entry_${index}_out]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set fraction [expr {($index + 1.0) / ($tck_count + 1.0)}]
+    $inst setLocation [expr {round($tck_x + $fraction * ($copy_x - $tck_x))}] \
+                      [expr {round($tck_y + $fraction * ($copy_y - $tck_y))}]
+    $inst setPlacementStatus PLACED
+    set net $output
+}
+$copy_tck_input disconnect
+$copy_tck_input connect $net
+puts [format "clock entry: tck to %s through %s beside it, %d repeaters on the tck pin wire, %d TAP clock loads under %s" \
+    [$mux getName] [$copy getName] $tck_count $tap_loads [$tap_root getName]]

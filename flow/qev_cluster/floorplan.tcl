@@ -143,5 +143,41 @@ foreach obstruction $grid_keep_outs {
 foreach lef [split [string trim $::env(BLOCK_OBS_LEFS)]] {
     place_block_obstructions $lef $::env(BLOCK_TOP_LAYER)
 }
+# Keep-outs on the layer above a hardened block's edge pins
+# A block's west and east pins stand on M4 and M6 at the same heights, so a wire of the layer
+# above that runs along the edge can only drop to an M4 pin through the M6 track of a neighbouring
+# M6 pin. The router did so for one net at the west edges of lanes 0 and 2, and no later pass moved
+# it (6 shorts, run cluster-eco-4). An obstruction of that layer over each edge that has signal
+# pins, width um to either side of it, from the lowest to the highest pin, keeps such wires off.
+proc place_edge_keepouts {layer_name width} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half  [expr {round($width * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        foreach side {west east} {
+            set edge [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+            set y0 1e12
+            set y1 -1e12
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set pin [$iterm getBBox]
+                if {abs([$pin xMin] - $edge) > $half && abs([$pin xMax] - $edge) > $half} continue
+                set y0 [expr {min($y0, [$pin yMin])}]
+                set y1 [expr {max($y1, [$pin yMax])}]
+            }
+            if {$y0 > $y1} continue
+            odb::dbObstruction_create $block $layer [expr {$edge - $half}] [expr {round($y0 - $dbu)}] \
+                [expr {$edge + $half}] [expr {round($y1 + $dbu)}]
+            incr count
+        }
+    }
+    puts "floorplan: $count $layer_name keep-outs of [format %.2f $width] um to either side of the blocks' pin edges"
+    return $count
+}
+place_edge_keepouts M7 1.0
 
 write_db $level_dir/3_floorplan.odb
