@@ -136,6 +136,12 @@ checks-bad-clock-insertion: scripts/clock_insertion.tcl tests/measure/clock_inse
 	@$(call expect_failure,clock_insertion,$(call bad_sta_env,tests/measure/clock_insertion_late.sdc,clock_insertion) \
 	    $(call run_sta,scripts/clock_insertion.tcl),^FAIL insertion_ps)
 
+# The late SRAM must read at least 40 ps behind its wrapper, which no SRAM of the final lane does.
+checks-bad-sram-lead: scripts/clock_insertion.tcl tests/measure/sram_lead_late.sdc measure-force
+	@mkdir -p $(BAD_DIR)
+	@$(call expect_failure,sram_lead,$(call bad_sta_env,tests/measure/sram_lead_late.sdc,sram_lead) \
+	    $(call run_sta,scripts/clock_insertion.tcl),^FAIL sram_lead_ps -[4-9][0-9]\.[0-9] to)
+
 checks-bad-clock-slew: scripts/clock_slew.tcl tests/measure/clock_slew_limit.sdc measure-force
 	@mkdir -p $(BAD_DIR)
 	@$(call expect_failure,clock_slew,$(call bad_sta_env,tests/measure/clock_slew_limit.sdc,clock_slew) \
@@ -152,9 +158,9 @@ checks-bad-figures: scripts/layout_figures.tcl tests/measure/figures_bad_layout.
 	    || { echo "FAIL figures: the M7 wire of the bad layout was not seen"; exit 1; }
 	@rm -f $(BAD_DIR)/figures_bad_layout.odb
 
-checks-bad: checks-bad-flat-timing checks-bad-clock-insertion checks-bad-clock-slew checks-bad-figures
+checks-bad: checks-bad-flat-timing checks-bad-clock-insertion checks-bad-sram-lead checks-bad-clock-slew checks-bad-figures
 
 measure-force:
 
 .PHONY: flat-timing clock-insertion clock-slew figures-qev_lane figures-qev_cluster measure-force
-.PHONY: checks-bad checks-bad-flat-timing checks-bad-clock-insertion checks-bad-clock-slew checks-bad-figures
+.PHONY: checks-bad checks-bad-flat-timing checks-bad-clock-insertion checks-bad-sram-lead checks-bad-clock-slew checks-bad-figures
