@@ -10,22 +10,46 @@
 #  4. the wires of every net whose pins moved or changed, and of every net in a violation,
 #     are destroyed; the global router's guides are updated and the detailed router routes
 #     those nets again and repairs what is left, with the rest of the routing in place.
+#
+# A level that names test-mode constraints (TEST_HOLD_SDCS) has a second pass (ECO_PASS = test)
+# on the first pass's database, in a session of its own: routing took the test modes' hold below
+# what the tree stage's repair had left (removal from rst_n into the core reset synchronizer,
+# -9.3 ps at FF in scan capture at sign-off of run cluster-eco-5, 26.7 ps after the tree stage).
+# That pass reads those constraints, capture then shift as flow/hold_test.tcl reads them, and
+# repairs hold only. The flow's constraints cannot share its session: sign-off's port budgets
+# refuse an input delay on a port that already has one against another clock.
 
 source flow/settings.tcl
-read_db $level_dir/8_route.odb
+set pass [env_or ECO_PASS func]
+if {$pass eq "func"} {
+    set from       8_route
+    set stem       8_eco
+} elseif {$pass eq "test"} {
+    set from       8_eco
+    set stem       8_eco_test
+} else {
+    error "eco: unknown pass $pass"
+}
+read_db $level_dir/$from.odb
 read_timing_views {slow fast}
 set_parasitic_estimates
 set ::clock_tree_built 1
-read_flow_constraints
+if {$pass eq "func"} {
+    read_flow_constraints
+} else {
+    foreach sdc $::env(TEST_HOLD_SDCS) {
+        read_sdc $sdc
+    }
+}
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $level_dir/8_route.spef
+    read_spef -corner $corner $level_dir/$from.spef
 }
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set report [open $level_dir/reports/8_eco.txt w]
+set report [open $level_dir/reports/$stem.txt w]
 proc note {text} {
     puts $::report $text
     puts "eco: $text"
@@ -44,7 +68,7 @@ note [slack_line "before:"]
 # Each violation in the router's report: its box and the nets it names.
 set violations {}
 set violation_nets {}
-set drc_report $level_dir/reports/8_route_drc.rpt
+set drc_report $level_dir/reports/${from}_drc.rpt
 if {![file exists $drc_report]} {
     error "eco: no router report $drc_report"
 }
@@ -82,9 +106,13 @@ global_route -start_incremental
 # Setup is repaired to a margin, since rerouting the touched nets and sign-off's own extraction
 # read a few ps worse: the lane's ECO reached +0.1 ps here, -1.2 ps after its rerouting and
 # -8.1 ps at sign-off (res_out_ready into the result registers' enables).
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
-repair_hold 10
+if {$pass eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
+    repair_hold 10
+} else {
+    repair_hold [env_or ECO_TEST_HOLD_MARGIN_PS 20]
+}
 note [slack_line "after repair:"]
 
 # Cells around the violations
@@ -182,7 +210,7 @@ note "cells moved $moved, resized $changed; wires destroyed on $destroyed of [di
 # Few congestion iterations: the maze router spent over half an hour on the dirty nets of one
 # lane ECO with the default fifty, and the detailed router clears what overflow is left.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $level_dir/reports/8_eco_congestion.rpt
+    -congestion_report_file $level_dir/reports/${stem}_congestion.rpt
 
 # Lane obstructions back into the lane abstract
 if {[env_or BLOCK_OBS_LEFS ""] ne ""} {
@@ -193,7 +221,7 @@ if {[env_or BLOCK_OBS_LEFS ""] ne ""} {
 }
 
 # Detailed routing of the destroyed and new nets, and repair of what is left
-detailed_route -output_drc $level_dir/reports/8_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $level_dir/reports/${stem}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 connect_supplies
 write_db $level_dir/8_eco.odb
 
@@ -208,7 +236,7 @@ note [slack_line "after routing:"]
 close $report
 
 # Reports
-set summary $level_dir/reports/8_eco.txt
+set summary $level_dir/reports/$stem.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 >> $summary
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary

@@ -23,9 +23,12 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/8_global_route.odb flow/route_detail.tcl $$(c
 	$(call run_openroad,flow/route_detail.tcl)
 
 # ECO on the routed database: slew, setup and hold repair on the extracted parasitics, and the
-# cells around the router's last violations spread and their nets routed again
+# cells around the router's last violations spread and their nets routed again; where the level
+# names test-mode constraints, a second pass repairs hold in those modes
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl $$(call constraints_of,$$*) $(stage_common)
 	$(call run_openroad,flow/eco.tcl)
+	$(if $(strip $(TEST_HOLD_SDCS_$*)),$(call openroad_env,$*) ECO_PASS=test openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) flow/eco.tcl > $(@D)/logs/8_eco_test.log 2>&1)
 
 # 9 Filler and final database
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/finish.tcl $(stage_common)
