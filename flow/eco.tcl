@@ -14,10 +14,13 @@
 # A level that names test-mode constraints (TEST_HOLD_SDCS) has a second pass (ECO_PASS = test)
 # on the first pass's database, in a session of its own: routing took the test modes' hold below
 # what the tree stage's repair had left (removal from rst_n into the core reset synchronizer,
-# -9.3 ps at FF in scan capture at sign-off of run cluster-eco-5, 26.7 ps after the tree stage).
-# That pass reads those constraints, capture then shift as flow/hold_test.tcl reads them, and
-# repairs hold only. The flow's constraints cannot share its session: sign-off's port budgets
-# refuse an input delay on a port that already has one against another clock.
+# -9.3 ps at FF in scan capture at sign-off of run cluster-eco-5, 26.7 ps after the tree stage;
+# sign-off read that path 17 ps worse than the flow, hence the margin of 30 ps).
+# That pass reads those constraints and repairs hold only, in each mode in turn as
+# flow/hold_test.tcl does: capture, then shift read on top of it. Read together before the repair,
+# shift's resets held high hid capture's reset paths (run cluster-eco-6). The flow's
+# constraints cannot share its session: sign-off's port budgets refuse an input delay on a port
+# that already has one against another clock.
 
 source flow/settings.tcl
 set pass [env_or ECO_PASS func]
@@ -37,9 +40,7 @@ set ::clock_tree_built 1
 if {$pass eq "func"} {
     read_flow_constraints
 } else {
-    foreach sdc $::env(TEST_HOLD_SDCS) {
-        read_sdc $sdc
-    }
+    read_sdc [lindex $::env(TEST_HOLD_SDCS) 0]
 }
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -111,7 +112,14 @@ if {$pass eq "func"} {
     repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
     repair_hold 10
 } else {
-    repair_hold [env_or ECO_TEST_HOLD_MARGIN_PS 20]
+    foreach sdc $::env(TEST_HOLD_SDCS) {
+        if {$sdc ne [lindex $::env(TEST_HOLD_SDCS) 0]} {
+            read_sdc $sdc
+            set_propagated_clock [all_clocks]
+        }
+        repair_hold [env_or ECO_TEST_HOLD_MARGIN_PS 30]
+        note [slack_line "[file rootname [file tail $sdc]] repaired:"]
+    }
 }
 note [slack_line "after repair:"]
 
