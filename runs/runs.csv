@@ -48,3 +48,10 @@ cluster-cts-5,2026-12-26,e4b4a5a,qev_cluster,clock tree,4.9,0,14.0,,,,"as cluste
 cluster-grt-5,2026-12-26,e4b4a5a,qev_cluster,global route,0.4,0,15.8,0,,,
 cluster-route-5,2026-12-26,e4b4a5a,qev_cluster,detailed route,32.9,0,7.9,0,6,,"ten iterations; the same 6 M6 shorts of row_dsp_lane[0] at the west edges of lanes 0 and 2"
 cluster-eco-4,2026-12-26,e4b4a5a,qev_cluster,ECO and GDS,32.9,0,10.1,,6,,"the 8 nets of the violations routed again, the same 6 left"
+cluster-place-7,2026-12-26,b119d07,qev_cluster,detailed placement,0.3,0,,,,,"lane views of lane-eco-3; M7 keep-outs 1 um to either side of the lanes' pin edges; tck to the core multiplexer by 2 repeaters and a copy of its select gate, the 63 TAP clock loads under tck_tap_root"
+cluster-cts-6,2026-12-26,b119d07,qev_cluster,clock tree,4.4,0,13.8,,,,"no delay buffers on the tck branch; 3,934 hold buffers, then 6,383 in the scan modes (scan capture hold -395.5 ps at SS before, +56.0 after)"
+cluster-grt-6,2026-12-26,b119d07,qev_cluster,global route,3.8,0,16.2,0,,,
+cluster-route-6,2026-12-26,b119d07,qev_cluster,detailed route,72.6,0,11.4,0,0,,"8,851 violations after the first pass, 23 after the fourth, 0 after the seventh"
+cluster-eco-5,2026-12-26,b119d07,qev_cluster,ECO and GDS,72.6,0,11.4,,0,,"no router violation to mend and no repair; the wires of 2 nets routed again"
+cluster-eco-6,2026-12-26,f38fe84,qev_cluster,ECO test-mode pass and GDS,,,20.3,,0,,"second ECO pass on cluster-eco-5 in the scan capture and scan shift constraints: 15 hold buffers, hold at FF +11.4 -> +20.3 ps (flow extraction, test modes); routed with 18 violations after the first pass, 0 after the fourth"
+cluster-eco-7,2026-12-26,266c947,qev_cluster,ECO test-mode pass and GDS,,,27.4,,0,,"first pass as cluster-eco-5; second pass in scan capture (100 hold buffers, hold at FF -0.1 -> +30.0 ps) then scan shift (50); routed from 803 violations after the first pass to 0 after the fourth; hold at FF +27.4 ps in the test modes after routing (flow extraction)"

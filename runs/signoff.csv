@@ -1,18 +1,18 @@
 name,figure,value
 qev_cluster,bench_cycles_per_point,942
-qev_cluster,cell_area_um2,4125.37
+qev_cluster,cell_area_um2,4119.87
 qev_cluster,core_area_um2,140741
 qev_cluster,die_area_um2,142377
 qev_cluster,excepted_endpoints,774
 qev_cluster,exceptions,31
-qev_cluster,hold_slack_ns,0.002264
+qev_cluster,hold_slack_ns,0.019089
 qev_cluster,max_delays_ns,23.176
 qev_cluster,period_ns,1.176
-qev_cluster,power_mw,213.029
-qev_cluster,setup_slack_ns,0.032898
+qev_cluster,power_mw,212.973
+qev_cluster,setup_slack_ns,0.042525
 qev_cluster,synth_cells,19140
 qev_cluster,timed_endpoints,47442
-qev_cluster,wire_length_um,347542
+qev_cluster,wire_length_um,347004
 qev_lane,bench_cycles_per_product,144
 qev_lane,cell_area_um2,7955.21
 qev_lane,core_area_um2,20865.8

@@ -13,46 +13,41 @@ cluster has 20 SRAM macros.
 
 ![Final lane](runs/img/qev_lane_final.png)
 
-The picture shows the final lane (`qev_lane`, run lane-eco-1, see `runs/`;
-the rebuilt lane of run lane-eco-3 has the same floorplan): the four
-column-buffer macros upright in the corners, the west pair mirrored so that
-each pair's pins face across the lane, the dispatch and result pins on the
-west and east edges and the clock pin at the middle of the south edge.
+The picture shows the final lane (`qev_lane`, run lane-eco-3, see `runs/`):
+the four column-buffer macros upright in the corners, the west pair mirrored
+so that each pair's pins face across the lane, the dispatch and result pins
+on the west and east edges and the clock pin at the middle of the south edge.
 
 ![Final top](runs/img/qev_cluster_final.png)
 
-The second picture is the final top (`qev_cluster`, run cluster-eco-3): the
+The second picture is the final top (`qev_cluster`, run cluster-eco-7): the
 four lanes in a 2 x 2 array, the staging and constant SRAMs in the west
 strip, the result SRAM in the east strip, and the AHB-Lite slave, MBIST,
 TAP and clock entry in the south strip.
 
 ## Status
 
-Both levels were last built from an empty build folder (runs lane-place-4
-to lane-eco-3 and cluster-place-5 to cluster-eco-4, recorded in
-`runs/2026-12-26-rebuild.rst`; `runs/runs.csv` gives each run's commit).
+The lane was last built from an empty build folder in runs lane-place-4
+to lane-eco-3 (`runs/2026-12-26-rebuild.rst`). The top was last built from
+its floorplan in runs cluster-place-7 to cluster-eco-5 (commit b119d07), and
+its ECO stage again in run cluster-eco-7 (commit 266c947, which changes no
+earlier stage); `runs/2026-12-26-top-closure.rst` records both, and
+`runs/runs.csv` gives each run's commit.
 
 The lane is **signed off**: the whole `signoff run` on the final lane of
 run lane-eco-3 (scripts of commit 2b83753) ends in SIGNOFF PASS with 28
 checks passing, recorded in `runs/signoff.csv`.
 
-The design as a whole is **not signed off**, because the top is not. The
-whole `signoff run` on the final top of run cluster-eco-4 (scripts of
-commit e4b4a5a, recorded in `runs/signoff.csv`) passes 25 checks, among
-them slack (setup +32.9 ps, hold +2.3 ps), electrical, drc, crossings,
-equiv, gatesim, clocks and power (213.0 mW). Routing (6 router violations
-and 3 shorts of one net at the west edges of lanes 0 and 2), lvs (1 short,
-the same net) and ir (2.08% on VSS at the centre of lane 3, against the
-top's 1.8% share) fail under their pending rows. The verdict was SIGNOFF
-FAIL only because drc, which now passes, still had a pending row; that row
-is removed, and no whole run has yet confirmed the list as it stands.
+The top is **signed off**: the whole `signoff run` on the final top of run
+cluster-eco-7 (scripts of commit 266c947, with the lane of run lane-eco-3)
+ends in SIGNOFF PASS with 29 checks passing, recorded in
+`runs/signoff.csv`: setup +42.5 ps at SS, hold +19.1 ps at FF in every
+mode, no router violation, DRC and LVS clean, static IR drop 1.37% on VDD
+and 1.54% on VSS against the top's 1.8% share, 213.0 mW. Both levels are
+therefore signed off by the `signoff` command.
 
-The run before it (cluster-eco-3) showed the core M6 straps running across
-lanes 0 and 1 (LVS, DRC and routing shorts) and a 9.7% VDD hot spot south
-of the lanes; commit e4b4a5a keeps the grid's M6 off the lanes and cuts the
-rails only within 1.08 um of them, and run cluster-eco-4 has neither.
-
-What is closed and what is open is listed below.
+What the project's own checks still find open is listed below; none of it is
+among the checks of the `signoff` command.
 
 Closed, with its check passing in CI:
 
@@ -78,53 +73,53 @@ Signed off and checked outside CI on the final lane (run lane-eco-3):
 - the scan-input proof, the chain check (8 chains of 1,016 and 1,017 flops,
   a lockup latch at each end) and the scan shift simulation of all eight
   chains on the final netlist
-- the SLVT share (4.0% of cells), the routing layers (M1 to M6) and the
-  SRAM clock pins 24.3 to 26.2 ps ahead of their wrapper registers after
-  the tree (DR-14)
+- the SLVT share (4.0% of cells) and the routing layers (M1 to M6)
 
-Built and checked outside CI on the final top (run cluster-eco-4; the figures below that name cluster-eco-3 come from the run before it):
+Signed off and checked outside CI on the final top (run cluster-eco-7):
+
+- the top's whole `signoff run`: SIGNOFF PASS (figures above)
 
 - the top's own clock trunk from the south-west clock pin to the four lane
-  pins and seven region taps, with no clock gate ahead of the lanes, and
-  the SRAM clock pins 21.4 to 25.8 ps ahead of their wrapper registers
-  after the tree
+  pins and seven region taps, with no clock gate ahead of the lanes; tck
+  reaches the core multiplexer by its own repeaters and a copy of its
+  select gate beside it, the TAP's registers on a tree of their own
 - hold in scan shift and scan capture, repaired after the tree
-  (`flow/hold_test.tcl`): sign-off hold +2.3 ps
+  (`flow/hold_test.tcl`) and again on the routed layout (second ECO pass)
 - the chain check (8 chains of 4,621 to 4,626 flops through the top segments
   and chain k of each lane, 40 boundary crossings and 2 clock-tree changes,
   each with a lockup latch) and the scan shift simulation of all eight
   chains on the final netlists of both levels
 - flat timing of both levels' final netlists and parasitics in every mode
-  at SS and FF (setup +32.9 ps at SS, hold +7.5 ps at FF), and from the
-  cluster clock pin in the functional modes at SS: insertion 541.9 ps
-  (limit 595), skew 94.1 ps across the hierarchy (limit 100) and 67.8 to
-  69.6 ps within each lane (limit 80)
+  at SS and FF (setup +34.3 ps at SS, hold +7.5 ps at FF; each lane timed flat
+  inside the top)
+- clock insertion and skew, flat, read on the rising edge of the clock at
+  every sink: insertion 508.8 ps from the cluster clock pin in the
+  functional modes and 561.2 ps from the tck pin in the scan modes at SS
+  (limit 595), skew 86.4 ps across the hierarchy (limit 100) and 47.5 ps
+  within each lane (limit 80); the 40 lockup latches, which open on the
+  falling edge, are shown apart
 - the MBIST and TAP exit simulations on the final netlists of both levels
   (`make exit`): a full MBIST run of all 20 macros in 5,273 cycles with no
   failing macro, a planted fault found in a lane macro and in a top macro,
-  IDCODE, BYPASS and scan-mode select (run cluster-eco-4)
+  IDCODE, BYPASS and scan-mode select (run cluster-eco-7)
 - the hand-off views of both levels (`make all`): GDS, LEF, Liberty at SS,
   TT and FF, netlist, parasitics and the SDC of each mode (runs lane-eco-3
-  and cluster-eco-4)
+  and cluster-eco-7)
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's routing: 6 router violations and 3 shorts, M6 shorts of one net
-  (`row_dsp_lane[0]`, one inverter driving the pins of lanes 0 and 2) at
-  the west edges of lanes 0 and 2, and with them 1 LVS short (run
-  cluster-eco-4)
-- static IR drop at the top: 2.08% on VSS at the centre of lane 3, against
-  the top's 1.8% share; VDD passes (run cluster-eco-4)
-- the clock tree in the scan modes, where it carries tck through the test
-  multiplexer: insertion 794.9 ps from the tck pin, skew 111.1 ps across the
-  hierarchy and 83.1 to 84.9 ps within the lanes at SS (run cluster-eco-3)
-- the SRAM clock lead read flat with the routed parasitics: -13.3 to
-  16.3 ps in the lanes and -25.4 to 17.9 ps at the top, against 20 to 30 ps
-  (run cluster-eco-3; -24.1 to 16.4 ps at the top in cluster-eco-4)
+- the SRAM clock lead read flat with the routed parasitics, each SRAM
+  against its own wrapper's registers: -15.4 to 14.4 ps in the lanes and
+  -11.1 to 14.5 ps at the top at SS, against 20 to 30 ps (DR-14). The tree
+  stages set 24.3 to 26.2 and 21.4 to 25.8 ps on placement parasitics, and
+  routing moved the SRAM branches against the registers by up to 40 ps. A
+  post-route re-selection of the taps was tried and is not in the flow
+  (`runs/2026-12-26-top-closure.rst`, section 6). Hold at the SRAM inputs,
+  which the lead is for, passes at FF in every mode at both levels.
 - the lane's final utilization of 57.5% against 54%, and the top's outline:
   the lane is larger than planned (about 48,000 cells against 26,000), so
   the die is 422.87 x 336.69 um against 360 x 295 um (runs lane-eco-3 and
-  cluster-eco-4)
+  cluster-eco-7)
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
@@ -138,20 +133,20 @@ names the run it comes from, and `runs/runs.csv` gives the commit of each run.
 | Line and branch coverage | 90% | lane 100% and 100%, cluster 99.3% and 99.0% | `signoff run --only coverage` in CI |
 | Lane cells | planned 26,000 (limit file 52,000 at synthesis) | 47,667 synthesized, 55,696 standard cells final | run lane-eco-3 |
 | Lane utilization, project definition | 54% | 57.5% final | figures script, run lane-eco-3 |
-| SLVT share | at most 28% | lane 4.0%, top 2.5% of cells | figures script, runs lane-eco-3 and cluster-eco-3 |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%); cluster 4,621 to 4,626 (0.11%) | chain check, runs lane-eco-3 and cluster-eco-3 |
+| SLVT share | at most 28% | lane 4.0%, top 2.4% of cells | figures script, runs lane-eco-3 and cluster-eco-7 |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%); cluster 4,621 to 4,626 (0.11%) | chain check, runs lane-eco-3 and cluster-eco-7 |
 | Lane setup and hold slack, sign-off | 0 | +53.1 ps setup at SS, +7.5 ps hold at FF | run lane-eco-3 |
 | Lane router violations, DRC, LVS | 0 | 0, clean, clean | run lane-eco-3 |
 | Lane power at the sign-off workload | | 45.5 mW | run lane-eco-3 |
-| Top setup and hold slack, sign-off | 0 | setup +32.9 ps, hold +2.3 ps | run cluster-eco-4 |
-| Top router violations | 0 | 6 | run cluster-eco-4 |
-| Top power at the sign-off workload | | 213.0 mW | run cluster-eco-4 |
-| Clock insertion from the cluster pin | at most 595 ps | 543.5 ps at SS, flat | `make clock-insertion`, run cluster-eco-3 |
-| Skew across the hierarchy and within a lane | 100 ps, 80 ps | 95.9 ps and 67.8 to 69.7 ps at SS, flat, functional modes | `make clock-insertion`, run cluster-eco-3 |
-| SRAM clock lead | 20 to 30 ps | after the trees: lane 24.3 to 26.2 ps, top 21.4 to 25.8 ps; flat on the routed layouts: -13.3 to 16.3 and -25.4 to 17.9 ps | runs lane-cts-4, cluster-cts-4, cluster-eco-3 |
-| Top channels | at most 12 um | 10.64 um between the lanes of a row, 11.79 um between the rows | figures script, run cluster-eco-3 |
-| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane 0.38% from its M6 pins (run lane-eco-3); top VDD within its share, 2.08% on VSS (run cluster-eco-4; 9.71% VDD hot spot in cluster-eco-3) | sign-off `ir` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists | `make exit-mbist`, run cluster-eco-4 |
+| Top setup and hold slack, sign-off | 0 | setup +42.5 ps at SS, hold +19.1 ps at FF | run cluster-eco-7 |
+| Top router violations, DRC, LVS | 0 | 0, clean, clean | run cluster-eco-7 |
+| Top power at the sign-off workload | | 213.0 mW | run cluster-eco-7 |
+| Clock insertion from the cluster pin | at most 595 ps | 508.8 ps at SS in the functional modes; 561.2 ps from the tck pin in the scan modes; flat, rising edge | `make clock-insertion`, run cluster-eco-7 |
+| Skew across the hierarchy and within a lane | 100 ps, 80 ps | 86.4 ps and 47.5 ps at SS in every mode, flat, rising edge | `make clock-insertion`, run cluster-eco-7 |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | after the trees: lane 24.3 to 26.2 ps, top 21.4 to 25.8 ps; flat on the routed layouts: lanes -15.4 to 14.4 ps, top -11.1 to 14.5 ps (open) | runs lane-cts-4, cluster-cts-6, cluster-eco-7 |
+| Top channels | at most 12 um | 10.64 um between the lanes of a row, 11.79 um between the rows | figures script, run cluster-eco-7 |
+| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane 0.38% from its M6 pins (run lane-eco-3); top 1.37% VDD and 1.54% VSS from the bumps (run cluster-eco-7) | sign-off `ir` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists | `make exit-mbist`, run cluster-eco-7 |
 
 
 `WORD_BITS` is 32. The lane synthesizes to about 48,000 cells, nearly twice
