@@ -215,6 +215,11 @@ both levels (GDS, LEF, Liberty per corner, netlist, parasitics and the SDC of
 each mode) under `build/LEVEL/handoff/`. Only SIGNOFF PASS from the
 `signoff` command is sign-off.
 
+`make checks-bad` runs each measuring script of the final layouts (flat
+timing, clock insertion, SRAM clock lead, clock slew, layout figures) on a
+committed bad input and passes only if each of them fails there; it needs the
+final lane, so it is not part of CI.
+
 Single stages are built with `make lane-synth`, `make lane-place`,
 `make lane-cts`, `make lane-route`, `make lane-final`, `make cluster-place`,
 `make cluster-cts` and so on. Each stage saves its database under
