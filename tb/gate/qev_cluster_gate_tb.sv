@@ -12,6 +12,8 @@ module qev_cluster_gate_tb;
   localparam real TCK_PERIOD_NS     = 20.000;
   localparam real RESET_NS          = 100.000;
   localparam int  MBIST_CYCLE_LIMIT = 20000;
+  localparam int  MARCH_OPERATIONS  = 20;
+  localparam int  START_SPREAD      = 8;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1051_E001;
 
@@ -118,6 +120,30 @@ module qev_cluster_gate_tb;
   wire [3:0] lane_bist_en   = {dut.u_lane3.bist_en, dut.u_lane2.bist_en,
                                dut.u_lane1.bist_en, dut.u_lane0.bist_en};
 
+  // Macro enables in fail-flag order
+  wire [19:0] macro_ce = {
+    dut.\u_collect.u_ram.u_macro .ce_in,
+    dut.\u_const.u_ram.u_macro .ce_in,
+    dut.\u_stage.u_ram_hi.u_macro .ce_in,
+    dut.\u_stage.u_ram_lo.u_macro .ce_in,
+    dut.u_lane3.\u_colbuf.u_ram3.u_macro .ce_in,
+    dut.u_lane3.\u_colbuf.u_ram2.u_macro .ce_in,
+    dut.u_lane3.\u_colbuf.u_ram1.u_macro .ce_in,
+    dut.u_lane3.\u_colbuf.u_ram0.u_macro .ce_in,
+    dut.u_lane2.\u_colbuf.u_ram3.u_macro .ce_in,
+    dut.u_lane2.\u_colbuf.u_ram2.u_macro .ce_in,
+    dut.u_lane2.\u_colbuf.u_ram1.u_macro .ce_in,
+    dut.u_lane2.\u_colbuf.u_ram0.u_macro .ce_in,
+    dut.u_lane1.\u_colbuf.u_ram3.u_macro .ce_in,
+    dut.u_lane1.\u_colbuf.u_ram2.u_macro .ce_in,
+    dut.u_lane1.\u_colbuf.u_ram1.u_macro .ce_in,
+    dut.u_lane1.\u_colbuf.u_ram0.u_macro .ce_in,
+    dut.u_lane0.\u_colbuf.u_ram3.u_macro .ce_in,
+    dut.u_lane0.\u_colbuf.u_ram2.u_macro .ce_in,
+    dut.u_lane0.\u_colbuf.u_ram1.u_macro .ce_in,
+    dut.u_lane0.\u_colbuf.u_ram0.u_macro .ce_in
+  };
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -194,6 +220,10 @@ module qev_cluster_gate_tb;
   always @(posedge clk)
     clk_cycle <= clk_cycle + 1;
 
+  realtime release_time;
+  always @(posedge trst_n)
+    release_time = $realtime;
+
   // Idle functional ports
   initial begin
     col_valid = 1'b0;
@@ -243,6 +273,10 @@ module qev_cluster_gate_tb;
       19:      return "u_collect.u_ram.u_macro";
       default: return $sformatf("u_lane%0d.u_colbuf.u_ram%0d.u_macro", flag / 4, flag % 4);
     endcase
+  endfunction
+
+  function automatic int flag_words(input int flag);
+    return (flag == 16 || flag == 17) ? 256 : 64;
   endfunction
 
   // The models plant the fault in every macro whose path ends with the suffix
@@ -322,6 +356,7 @@ module qev_cluster_gate_tb;
   logic [63:0] dr_in;
   int          dr_count;
   int          capture_cycle;
+  int          replayed_cycles = 0;
 
   // MBIST run seen through the status register
   logic [19:0] expected_flags = '0;
@@ -329,6 +364,21 @@ module qev_cluster_gate_tb;
   bit          mbist_done     = 0;
   int          start_cycle;
   int          running_reads;
+
+  // Macro accesses while the run is open, counted from its start
+  int          access_count [20];
+  int          first_access [20];
+  int          last_access  [20];
+
+  always @(posedge clk)
+    if (mbist_started && !mbist_done)
+      for (int flag = 0; flag < 20; flag++)
+        if (macro_ce[flag] === 1'b1) begin
+          if (access_count[flag] == 0)
+            first_access[flag] = clk_cycle - start_cycle;
+          last_access[flag] = clk_cycle - start_cycle;
+          access_count[flag]++;
+        end
 
   // SCAN_MODE value to be seen at the lane pins after an update
   bit          test_mode_pending = 0;
@@ -363,6 +413,11 @@ module qev_cluster_gate_tb;
       mbist_done    = 0;
       running_reads = 0;
       start_cycle   = clk_cycle;
+      for (int flag = 0; flag < 20; flag++) begin
+        access_count[flag] = 0;
+        first_access[flag] = -1;
+        last_access[flag]  = -1;
+      end
     end
   endtask
 
@@ -399,7 +454,37 @@ module qev_cluster_gate_tb;
       if (flags !== expected_flags)
         fail($sformatf("MBIST fail flags %05h (%s), expected %05h (%s)", flags, flag_list(flags),
                        expected_flags, flag_list(expected_flags)));
+      report_parallel();
     end
+  endtask
+
+  // Every macro must start within a few cycles of the others and see each March operation on
+  // each of its words, so the 20 runs overlap and none is skipped.
+  task automatic report_parallel();
+    int earliest;
+    int latest_start;
+    int latest_end;
+    earliest     = MBIST_CYCLE_LIMIT;
+    latest_start = 0;
+    latest_end   = 0;
+    for (int flag = 0; flag < 20; flag++) begin
+      if (access_count[flag] < MARCH_OPERATIONS * flag_words(flag))
+        fail($sformatf("%s: %0d accesses in the run, at least %0d expected", flag_macro(flag),
+                       access_count[flag], MARCH_OPERATIONS * flag_words(flag)));
+      if (access_count[flag] > 0) begin
+        earliest     = (first_access[flag] < earliest) ? first_access[flag] : earliest;
+        latest_start = (first_access[flag] > latest_start) ? first_access[flag] : latest_start;
+        latest_end   = (last_access[flag] > latest_end) ? last_access[flag] : latest_end;
+      end
+    end
+    $display("MBIST: 20 macros start %0d to %0d clk cycles after the start, last access at cycle %0d",
+             earliest, latest_start, latest_end);
+    if (latest_start - earliest > START_SPREAD)
+      fail($sformatf("MBIST macros start %0d clk cycles apart, at most %0d expected", latest_start - earliest,
+                     START_SPREAD));
+    for (int flag = 0; flag < 20; flag++)
+      $display("  macro %-34s %5d accesses, cycles %0d to %0d", flag_macro(flag), access_count[flag],
+               first_access[flag], last_access[flag]);
   endtask
 
   task automatic report_data_register();
@@ -422,7 +507,9 @@ module qev_cluster_gate_tb;
     logic tdo_value;
     bit   overlaid;
 
-    @(negedge tck);
+    // The first line is applied just after trst_n rises and is taken by the next rising edge
+    if (replayed_cycles > 0)
+      @(negedge tck);
     if (test_mode_pending) begin
       test_mode_pending = 0;
       if (lane_test_mode !== {4{test_mode_loaded}})
@@ -432,6 +519,12 @@ module qev_cluster_gate_tb;
     tdi = tdi_value;
     @(posedge tck);
     tdo_value = tdo;
+    if (replayed_cycles == 0) begin
+      $display("TAP: first line taken %0.1f ns after trst_n rose", $realtime - release_time);
+      if ($realtime - release_time > TCK_PERIOD_NS)
+        fail("the first line was not taken by the first rising tck edge after trst_n rose");
+    end
+    replayed_cycles++;
 
     // A planted fault sets its macro's flag, which report_status checks exactly once done is read
     overlaid = tap_state == SHIFT_DR && instruction == IR_MBIST_STATUS && dr_count < 20 &&
@@ -555,7 +648,8 @@ module qev_cluster_gate_tb;
       $display("clk %0.3f ns, core and fabric resets held", clk_period_ns);
     else
       $display("clk %0.3f ns, core and fabric resets released", clk_period_ns);
-    #(RESET_NS);
+    wait (trst_n === 1'b1);
+    #0.1;
     foreach (paths[i])
       replay(paths[i]);
 
