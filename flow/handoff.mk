@@ -65,8 +65,8 @@ handoff:             handoff-qev_lane handoff-qev_cluster
 # kit's cell and SRAM Liberty and, for the top, the lane's hand-off Liberty. Sessions always
 # run and keep their exit status for the verdict; make -j3 runs three at once.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
-kit_cell_libs     = $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz) \
-                    $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib)))
+kit_cell_libs     = $(foreach lib,$(PACKED_LIBS),$(if $(findstring _$(1)_nldm_,$(lib)),$(lib))) \
+                    $(foreach vt,$(VTS),$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 corner_tag        = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 handoff_liberty   = $(call kit_cell_libs,$(call corner_tag,$(2))) $(MACRO_LIBS) \
                     $(if $(filter qev_cluster,$(1)),$(HANDOFF_DIR)/qev_lane/qev_lane_$(2).lib)
@@ -74,7 +74,8 @@ handoff_checks    = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(
                     $(HANDOFF_CHECK_DIR)/$(level).$(mode).$(corner).log)))
 
 # A log is named LEVEL.MODE.CORNER.log, or bad.CASE.log for a committed bad input read with the
-# lane. The kit's own Liberty warnings (1212, a timing group on an output pin) are left out of it.
+# lane. The kit's own Liberty warnings (1212, a timing group on an output pin) are left out of it
+# and of the check.
 check_level       = $(word 1,$(subst ., ,$(1)))
 check_mode        = $(word 2,$(subst ., ,$(1)))
 check_corner      = $(word 3,$(subst ., ,$(1)))
@@ -201,19 +202,22 @@ MBIST_FAULTS := 0:u_lane0.u_colbuf.u_ram0.u_macro:3:1    1:u_lane0.u_colbuf.u_ra
                 18:u_const.u_ram.u_macro:42:1            19:u_collect.u_ram.u_macro:211:0
 fault_field   = $(word $(2),$(subst :, ,$(filter $(1):%,$(MBIST_FAULTS))))
 fault_log     = $(EXIT_REPORTS)/exit_mbist_fault_$(1)_$(EXIT_NETLIST).log
+fault_run     = $(call exit_run,mbist_fault_$(1),+seq=tb/tap/mbist.seq +sram_stuck=$(call fault_field,$(1),2) \
+                +sram_stuck_bit=$(call fault_field,$(1),3) +sram_stuck_value=$(call fault_field,$(1),4))
+
+# Log, flag and macro: every done read shows that flag alone and the macro is the only one failing
+fault_check   = expected=$$(printf "%05x" $$((1 << $(2)))); \
+                done_reads=$$(grep -c "^MBIST_STATUS: running 0 done 1 fail " $(1)); \
+                own_reads=$$(grep -c "^MBIST_STATUS: running 0 done 1 fail $$expected," $(1)); \
+                if [ "$$done_reads" -eq 0 ] || [ "$$own_reads" -ne "$$done_reads" ]; then \
+                    echo "flag $(2): $$own_reads of $$done_reads done reads show flags $$expected alone"; exit 1; \
+                fi; \
+                grep -q "failing macros: $(3)$$" $(1) || { echo "flag $(2): $(3) is not the only failing macro"; exit 1; }
 
 exit-mbist-fault-%: $(EXIT_WORK)/Vgate tb/tap/mbist.seq
 	@test -n "$(call fault_field,$*,2)" || { echo "no planted fault has flag $*"; exit 1; }
-	$(call exit_run,mbist_fault_$*,+seq=tb/tap/mbist.seq +sram_stuck=$(call fault_field,$*,2) \
-	    +sram_stuck_bit=$(call fault_field,$*,3) +sram_stuck_value=$(call fault_field,$*,4))
-	@expected=$$(printf "%05x" $$((1 << $*))); \
-	done_reads=$$(grep -c "^MBIST_STATUS: running 0 done 1 fail " $(call fault_log,$*)); \
-	own_reads=$$(grep -c "^MBIST_STATUS: running 0 done 1 fail $$expected," $(call fault_log,$*)); \
-	if [ "$$done_reads" -eq 0 ] || [ "$$own_reads" -ne "$$done_reads" ]; then \
-	    echo "exit mbist fault $*: $$own_reads of $$done_reads done reads show flags $$expected alone"; exit 1; \
-	fi; \
-	grep -q "failing macros: $(call fault_field,$*,2)$$" $(call fault_log,$*) \
-	    || { echo "exit mbist fault $*: $(call fault_field,$*,2) is not the only failing macro"; exit 1; }
+	$(call fault_run,$*)
+	@$(call fault_check,$(call fault_log,$*),$*,$(call fault_field,$*,2))
 
 exit-mbist-fault: $(foreach fault,$(MBIST_FAULTS),exit-mbist-fault-$(word 1,$(subst :, ,$(fault))))
 
@@ -230,8 +234,26 @@ exit-tap-mismatch: $(EXIT_WORK)/Vgate tb/tap/idcode.seq
 	grep -E "^ERROR" $(EXIT_REPORTS)/exit_tap_mismatch_$(EXIT_NETLIST).log
 	grep -v "^- " $(EXIT_REPORTS)/exit_tap_mismatch_$(EXIT_NETLIST).log | tail -n 1 | grep -qx "BENCH FAIL"
 
+# The other own checks of the exit runs on bad inputs, each of which must fail with its own
+# message: the IDCODE sequence started one tck period late, the MBIST run held to a start
+# spread of 0 cycles, and the fault of flag 9 checked as if it were flag 8.
+exit_bad_run  = $(EXIT_WORK)/Vgate +verilator+rand+reset+2 +verilator+seed+$(EXIT_SEED) $(2) \
+                > $(EXIT_REPORTS)/exit_bad_$(1)_$(EXIT_NETLIST).log 2>&1; \
+                grep -q "$(3)" $(EXIT_REPORTS)/exit_bad_$(1)_$(EXIT_NETLIST).log \
+                    && grep -v "^- " $(EXIT_REPORTS)/exit_bad_$(1)_$(EXIT_NETLIST).log | tail -n 1 | grep -qx "BENCH FAIL" \
+                    && echo "PASS $(1) fails: $(3)" || { echo "FAIL $(1) did not fail on: $(3)"; exit 1; }
+
+exit-checks-bad: $(EXIT_WORK)/Vgate tb/tap/idcode.seq tb/tap/mbist.seq exit-mbist-fault-9
+	@$(call exit_bad_run,late_first_line,+seq=tb/tap/idcode.seq +replay_delay_ns=20,not taken by the first rising tck edge)
+	@$(call exit_bad_run,start_spread,+seq=tb/tap/mbist.seq +start_spread=0,MBIST macros start [0-9]* clk cycles apart)
+	@if ( $(call fault_check,$(call fault_log,9),8,$(call fault_field,8,2)) ) > /dev/null; then \
+	    echo "FAIL fault of flag 9 passed as flag 8"; exit 1; \
+	else \
+	    echo "PASS fault of flag 9 fails as flag 8"; \
+	fi
+
 exit: exit-mbist exit-mbist-fault exit-tap
 
 FORCE:
 
-.PHONY: handoff handoff-qev_lane handoff-qev_cluster check-handoff-sdc check-handoff-sdc-bad exit exit-mbist exit-mbist-fault exit-tap exit-tap-mismatch FORCE
+.PHONY: handoff handoff-qev_lane handoff-qev_cluster check-handoff-sdc check-handoff-sdc-bad exit exit-mbist exit-mbist-fault exit-tap exit-tap-mismatch exit-checks-bad FORCE

@@ -50,8 +50,20 @@ foreach line [split $text \n] {
 }
 
 # Libraries and netlist
+# The kit's cell libraries time a timing group on an output pin (warning 1212), which is theirs;
+# any other message means a library that is missing, read twice or unreadable.
 foreach library [regexp -all -inline {\S+} $::env(CHECK_LIBERTY)] {
-    read_liberty $library
+    sta::redirect_string_begin
+    set read_failed [catch {read_liberty $library} message]
+    set captured [sta::redirect_string_end]
+    if {$read_failed} {
+        fail liberty $message
+    }
+    foreach line [split [string trim $captured] \n] {
+        if {[string trim $line] ne "" && ![string match "Warning 1212:*" $line]} {
+            fail liberty $line
+        }
+    }
 }
 foreach netlist [regexp -all -inline {\S+} $::env(CHECK_NETLIST)] {
     read_verilog $netlist

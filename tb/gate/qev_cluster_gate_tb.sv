@@ -13,7 +13,6 @@ module qev_cluster_gate_tb;
   localparam real RESET_NS          = 100.000;
   localparam int  MBIST_CYCLE_LIMIT = 20000;
   localparam int  MARCH_OPERATIONS  = 20;
-  localparam int  START_SPREAD      = 8;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1051_E001;
 
@@ -152,10 +151,14 @@ module qev_cluster_gate_tb;
   string stuck_suffix;
   bit    stuck;
   bit    hold_core_reset;
-  real   clk_period_ns = 1.176;
-  real   timeout_us    = 200.0;
-  int    error_count   = 0;
-  int    clk_cycle     = 0;
+  real   clk_period_ns   = 1.176;
+  real   timeout_us      = 200.0;
+  int    error_count     = 0;
+  int    clk_cycle       = 0;
+
+  // Bad inputs of the bench's own checks: a late first line, a tighter start spread
+  real   replay_delay_ns = 0.0;
+  int    start_spread    = 8;
 
   task automatic fail(input string message);
     error_count++;
@@ -168,6 +171,8 @@ module qev_cluster_gate_tb;
       sequence_list = "";
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    void'($value$plusargs("replay_delay_ns=%f", replay_delay_ns));
+    void'($value$plusargs("start_spread=%d", start_spread));
     hold_core_reset = $value$plusargs("core_reset=%s", core_reset) && core_reset == "hold";
     stuck = $value$plusargs("sram_stuck=%s", stuck_suffix);
   end
@@ -479,9 +484,9 @@ module qev_cluster_gate_tb;
     end
     $display("MBIST: 20 macros start %0d to %0d clk cycles after the start, last access at cycle %0d",
              earliest, latest_start, latest_end);
-    if (latest_start - earliest > START_SPREAD)
+    if (latest_start - earliest > start_spread)
       fail($sformatf("MBIST macros start %0d clk cycles apart, at most %0d expected", latest_start - earliest,
-                     START_SPREAD));
+                     start_spread));
     for (int flag = 0; flag < 20; flag++)
       $display("  macro %-34s %5d accesses, cycles %0d to %0d", flag_macro(flag), access_count[flag],
                first_access[flag], last_access[flag]);
@@ -649,7 +654,7 @@ module qev_cluster_gate_tb;
     else
       $display("clk %0.3f ns, core and fabric resets released", clk_period_ns);
     wait (trst_n === 1'b1);
-    #0.1;
+    #(0.1 + replay_delay_ns);
     foreach (paths[i])
       replay(paths[i]);
 
