@@ -2,8 +2,7 @@
 # handoff_check_sdc.tcl : one hand-off SDC read alone in OpenSTA
 # ============================================================================
 
-# Run in a fresh sta session. The SDC fails on a file that it reads or names, on an object
-# that it names and the netlist lacks, and on any other message of the timer while it is read.
+# The verdict is the last line, SDC PASS or SDC FAIL, and the exit status.
 set sdc      $::env(CHECK_SDC)
 set top      $::env(CHECK_TOP)
 set failures {}
