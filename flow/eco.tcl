@@ -22,7 +22,14 @@
 # constraints cannot share its session: sign-off's port budgets refuse an input delay on a port
 # that already has one against another clock.
 
+#
+# A third pass (ECO_PASS = check) reads the flow's constraints again on the test pass's result and
+# repairs setup where the test modes' hold buffers took the functional margin: in run
+# cluster-eco-7 they took 28 ps on the res_ready input path (+70.7 to +42.5 ps at sign-off).
+# Where no setup path is below the margin, it changes nothing.
+
 source flow/settings.tcl
+source flow/clock_taps.tcl
 set pass [env_or ECO_PASS func]
 if {$pass eq "func"} {
     set from       8_route
@@ -30,6 +37,9 @@ if {$pass eq "func"} {
 } elseif {$pass eq "test"} {
     set from       8_eco
     set stem       8_eco_test
+} elseif {$pass eq "check"} {
+    set from       8_eco
+    set stem       8_eco_check
 } else {
     error "eco: unknown pass $pass"
 }
@@ -37,10 +47,10 @@ read_db $level_dir/$from.odb
 read_timing_views {slow fast}
 set_parasitic_estimates
 set ::clock_tree_built 1
-if {$pass eq "func"} {
-    read_flow_constraints
-} else {
+if {$pass eq "test"} {
     read_sdc [lindex $::env(TEST_HOLD_SDCS) 0]
+} else {
+    read_flow_constraints
 }
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -64,6 +74,12 @@ proc slack_line {when} {
     return $line
 }
 note [slack_line "before:"]
+set setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
+if {$pass eq "check" && [sta::worst_slack -corner slow -max] >= $setup_margin} {
+    note "functional setup at SS is above the $setup_margin ps margin: nothing to repair"
+    close $report
+    exit
+}
 
 # Router violations
 # Each violation in the router's report: its box and the nets it names.
@@ -109,17 +125,25 @@ global_route -start_incremental
 # -8.1 ps at sign-off (res_out_ready into the result registers' enables).
 if {$pass eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
-    repair_hold 10
-} else {
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    repair_hold [env_or HOLD_MARGIN_PS 10]
+
+    # Own clock branches sized on the extracted parasitics
+    lassign [size_branches [env_or SRAM_LEAD_PS 25] [env_or EARLY_OFFSET_PS 8]] branch_report resized
+    foreach line $branch_report {
+        note "branch $line"
+    }
+} elseif {$pass eq "test"} {
     foreach sdc $::env(TEST_HOLD_SDCS) {
         if {$sdc ne [lindex $::env(TEST_HOLD_SDCS) 0]} {
             read_sdc $sdc
             set_propagated_clock [all_clocks]
         }
-        repair_hold [env_or ECO_TEST_HOLD_MARGIN_PS 30]
+        repair_hold [env_or ECO_TEST_HOLD_MARGIN_PS 10]
         note [slack_line "[file rootname [file tail $sdc]] repaired:"]
     }
+} else {
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 }
 note [slack_line "after repair:"]
 

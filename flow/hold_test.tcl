@@ -10,6 +10,8 @@
 #
 # One session reads the test modes' sign-off constraints in turn, shift on top of capture, which
 # it only widens (shift enable and the resets held high), and repairs hold at SS and FF in each.
+# Before that, a level's flow/LEVEL/clock_test_balance.tcl delays its short trees to the core
+# tree's arrival in capture, so that the crossings between them need no hold buffers.
 # The functional modes are timed again by the stages after this one.
 source flow/settings.tcl
 read_db $level_dir/7_cts.odb
@@ -30,8 +32,13 @@ foreach sdc $::env(TEST_HOLD_SDCS) {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set mode [file rootname [file tail $sdc]]
+    if {$sdc eq [lindex $::env(TEST_HOLD_SDCS) 0] && [file exists flow/$level/clock_test_balance.tcl]} {
+        puts $summary [hold_line "$mode unbalanced"]
+        source flow/$level/clock_test_balance.tcl
+        puts $summary [join $balance_report \n]
+    }
     puts $summary [hold_line "$mode before"]
-    repair_hold 30
+    repair_hold [env_or TEST_HOLD_MARGIN_PS 10]
     detailed_placement
     estimate_parasitics -placement
     puts $summary [hold_line "$mode after"]

@@ -29,3 +29,5 @@ ROUTE_ITERATIONS_qev_cluster := 10
 CASE_FREE_PINS_qev_cluster := test_mode/QN
 # Test modes whose hold is repaired after the clock tree, capture first (flow/hold_test.tcl)
 TEST_HOLD_SDCS_qev_cluster := constraints/qev_cluster/scan_capture.sdc constraints/qev_cluster/scan_shift.sdc
+# Input ports whose registers get a clock branch of their own ahead of the tree's mean (flow/clock_taps.tcl)
+EARLY_PORTS_qev_cluster   := col_* res_ready hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready

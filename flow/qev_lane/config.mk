@@ -11,7 +11,8 @@ MAX_LAYER_qev_lane       := M6
 BLOCK_LEFS_qev_lane      :=
 BLOCK_LIBS_qev_lane      :=
 UTILIZATION_qev_lane     := 0.54
-CELL_GROWTH_qev_lane     := 1.10
+# Cell area from the scan netlist to the final lane: 6,836 to 8,010 um2 in run lane-eco-3
+CELL_GROWTH_qev_lane     := 1.17
 MACRO_HALO_qev_lane      := 2.16
 CHECK_STAGE_qev_lane     := 5_detail_place
 UTILIZATION_BELOW_qev_lane := 4
@@ -21,3 +22,5 @@ CTS_ARGS_qev_lane         :=
 CLOCK_ROOTS_qev_lane      :=
 ROUTE_ITERATIONS_qev_lane := 10
 HOLD_CELLS_qev_lane       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Input ports whose registers get a clock branch of their own ahead of the tree's mean (flow/clock_taps.tcl)
+EARLY_PORTS_qev_lane      := rst_n lane_id* dsp_in_* res_in_* res_out_ready bist_*

@@ -1,0 +1,397 @@
+# ============================================================================
+# clock_taps.tcl : own clock branches for SRAMs and input port registers
+# ============================================================================
+
+# Sourced by flow/cts.tcl, which builds the branches on placement parasitics, and by flow/eco.tcl,
+# which sizes their buffers again on the extracted parasitics of the routed layout. Every branch
+# ends in one buffer of its own beside its sinks (clock_lead_N for an SRAM, clock_early_N for a
+# group of port registers), so that resizing it moves that branch alone.
+
+set tap_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+                 BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                 BUFx16f_ASAP7_75t_SL}
+
+proc pin_arrival {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin $name in the timer"
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean_of_pins {names} {
+    set total 0.0
+    foreach name $names {
+        set total [expr {$total + [pin_arrival $name]}]
+    }
+    return [expr {$total / [llength $names]}]
+}
+
+# Net at the top of a clock tree, above its buffers and inverters
+proc tree_root {net} {
+    while {1} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || $output eq "" || ![regexp {^(BUF|INV)} [[[$output getInst] getMaster] getName]]} {
+            return $net
+        }
+        set input [[$output getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
+
+# Clock nets from a sink's net up to the tree's root, nearest first
+proc tree_ancestors {net} {
+    set nets [list $net]
+    while {1} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || $output eq "" || ![regexp {^(BUF|INV)} [[[$output getInst] getMaster] getName]]} {
+            return $nets
+        }
+        set input [[$output getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $nets
+        }
+        set net [$input getNet]
+        lappend nets $net
+    }
+}
+
+# Net at the top of a clock tree, above its buffers, inverters and clock gates
+proc tree_top {net} {
+    while {1} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || $output eq ""} {
+            return $net
+        }
+        set master [[[$output getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set input [[$output getInst] findITerm A]
+        } elseif {[string match ICG* $master]} {
+            set input [[$output getInst] findITerm CLK]
+        } else {
+            return $net
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
+
+# Clock pins of the flip-flops under one tree top
+proc tree_register_pins {top} {
+    set pins {}
+    set top_of {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $top_of $name]} {
+            dict set top_of $name [[tree_top $net] getName]
+        }
+        if {[dict get $top_of $name] eq [$top getName]} {
+            lappend pins [$inst getName]/CLK
+        }
+    }
+    return $pins
+}
+
+# Scan flops whose D input an input port drives through buffers and inverters alone
+proc input_port_registers {patterns} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched || [$bterm getNet] eq "NULL"} continue
+        set frontier [list [$bterm getNet]]
+        for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] $inst
+                    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                        set output [[$inst findITerm Y] getNet]
+                        if {$output ne "NULL"} {
+                            lappend next $output
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return [dict values $found]
+}
+
+# Parasitics of changed nets estimated again
+# A changed net keeps its old parasitics in the timer until they are estimated again (a branch
+# read 32 ps early without it). One net at a time is far quicker than the whole design.
+proc refresh_nets {nets} {
+    foreach net $nets {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    sta::delays_invalid
+}
+
+# Branch buffer of one group of sinks: its input net and master, tried in turn, with the sinks'
+# mean arrival for each; the choice is the one nearest the target. A new size changes no wire.
+proc choose_branch {buffer sink_pins candidates masters target} {
+    set chosen {}
+    set chosen_error 1e9
+    set output [[$buffer findITerm Y] getNet]
+    foreach input_net $candidates {
+        [$buffer findITerm A] connect $input_net
+        refresh_nets [list $input_net $output]
+        foreach master $masters {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            set arrival [mean_of_pins $sink_pins]
+            if {abs($arrival - $target) < $chosen_error} {
+                set chosen [list $input_net $master $arrival]
+                set chosen_error [expr {abs($arrival - $target)}]
+            }
+        }
+        [$buffer findITerm A] disconnect
+        refresh_nets [list $input_net]
+    }
+    lassign $chosen input_net master arrival
+    [$buffer findITerm A] connect $input_net
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    refresh_nets [list $input_net $output]
+    return [list $input_net $master [mean_of_pins $sink_pins]]
+}
+
+proc new_branch_buffer {name x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# Each macro's clock pin gets a buffer beside it, fed from the tree net on the path to the leaf
+# buffer nearest the macro, or from another net of the same tree within 25 um, that brings its
+# clock closest to 25 ps ahead of the mean of its wrapper's registers. The macro has only a typical
+# view with 50 ps of hold, and the wrapper registers have setup slack to give.
+proc sram_wrapper_pins {inst} {
+    set wrapper [regsub {\.u_macro$} [$inst getName] ""]
+    set registers {}
+    foreach register [[ord::get_db_block] getInsts] {
+        if {[string match "$wrapper.*" [$register getName]] && [$register findITerm SE] ne "NULL"} {
+            lappend registers [$register getName]/CLK
+        }
+    }
+    if {![llength $registers]} {
+        error "no scan flops in $wrapper"
+    }
+    return $registers
+}
+
+proc build_sram_leads {sram_clocks lead} {
+    global tap_masters
+    set block [ord::get_db_block]
+    set report {}
+    set index 0
+    foreach {inst net} $sram_clocks {
+        set macro_pin [$inst findITerm clk]
+        set registers [sram_wrapper_pins $inst]
+        set target [expr {[mean_of_pins $registers] - $lead}]
+        lassign [$macro_pin getAvgXY] ok macro_x macro_y
+
+        set nearest ""
+        set nearest_distance 1e12
+        foreach pin $registers {
+            set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set distance [expr {abs([lindex [$driver getAvgXY] 1] - $macro_x) + abs([lindex [$driver getAvgXY] 2] - $macro_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $driver
+                set nearest_distance $distance
+            }
+        }
+        set leaf [[[$nearest getInst] findITerm A] getNet]
+        set candidates [tree_ancestors $leaf]
+        set reach [expr {25.0 * [$block getDbUnitsPerMicron]}]
+        set root [tree_root $leaf]
+        foreach other [$block getNets] {
+            if {[$other getSigType] ne "CLOCK" || $other in $candidates} continue
+            set output [$other getFirstOutput]
+            if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
+            set distance [expr {abs([lindex [$output getAvgXY] 1] - $macro_x) + abs([lindex [$output getAvgXY] 2] - $macro_y)}]
+            if {$distance <= $reach && [tree_root $other] eq $root} {
+                lappend candidates $other
+            }
+        }
+
+        # The middle sizes are tried here, so that the ECO stage can move the branch either way.
+        set buffer [new_branch_buffer clock_lead_$index $macro_x $macro_y]
+        $macro_pin connect [[$buffer findITerm Y] getNet]
+        lassign [choose_branch $buffer [list [$inst getName]/clk] $candidates \
+            [lrange $tap_masters 2 6] $target] input_net master arrival
+        lappend report [format "%-28s register mean %6.1f ps  lead %5.1f ps  from %s through %s" \
+            [$inst getName] [expr {$target + $lead}] [expr {$target + $lead - $arrival}] [$input_net getName] $master]
+        incr index
+    }
+    return $report
+}
+
+# ----------------------------------------------------------------------------
+# Input port registers
+# ----------------------------------------------------------------------------
+
+# A port's minimum input delay counts from the tree's mean arrival, so a port register clocked
+# after the mean needs hold buffers on its input. Port registers later than the mean are taken
+# in groups of up to 16 along their edge, and each group gets a buffer at its centre, fed from
+# the tree net above its leaf that brings the group's mean closest to the target ahead of the
+# tree's mean.
+proc build_early_branches {patterns offset} {
+    global tap_masters
+    set block [ord::get_db_block]
+    set registers [input_port_registers $patterns]
+    if {![llength $registers]} {
+        error "no registers behind the input ports $patterns"
+    }
+    set means {}
+    set late {}
+    foreach inst $registers {
+        set net  [[$inst findITerm CLK] getNet]
+        set root [[tree_top $net] getName]
+        if {![dict exists $means $root]} {
+            dict set means $root [mean_of_pins [tree_register_pins [tree_top $net]]]
+        }
+        if {[pin_arrival [$inst getName]/CLK] > [dict get $means $root] - $offset} {
+            dict lappend late $root $inst
+        }
+    }
+
+    set report {}
+    set index 0
+    dict for {root members} $late {
+        set mean [dict get $means $root]
+        set target [expr {$mean - $offset}]
+
+        # Groups along the edge: by the coordinate in which the registers spread most
+        set xs [lmap inst $members {lindex [[$inst findITerm CLK] getAvgXY] 1}]
+        set ys [lmap inst $members {lindex [[$inst findITerm CLK] getAvgXY] 2}]
+        set axis [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) >= \
+                        ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) ? 2 : 1}]
+        set sorted [lsort -real -index 1 [lmap inst $members {list $inst [lindex [[$inst findITerm CLK] getAvgXY] $axis]}]]
+        set groups [expr {([llength $sorted] + 15) / 16}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set first [expr {$group * [llength $sorted] / $groups}]
+            set last  [expr {($group + 1) * [llength $sorted] / $groups - 1}]
+            set insts [lmap entry [lrange $sorted $first $last] {lindex $entry 0}]
+            set pins  [lmap inst $insts {string cat [$inst getName] /CLK}]
+            set before [mean_of_pins $pins]
+
+            set x 0.0
+            set y 0.0
+            set leaves {}
+            foreach inst $insts {
+                lassign [[$inst findITerm CLK] getAvgXY] ok px py
+                set x [expr {$x + $px / [llength $insts]}]
+                set y [expr {$y + $py / [llength $insts]}]
+                dict incr leaves [[[$inst findITerm CLK] getNet] getName]
+            }
+            set leaf [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaves] 0]
+            set candidates [lrange [tree_ancestors [$block findNet $leaf]] 1 end]
+
+            set buffer [new_branch_buffer clock_early_$index $x $y]
+            set old_leaves {}
+            foreach inst $insts {
+                lappend old_leaves [[$inst findITerm CLK] getNet]
+                [$inst findITerm CLK] disconnect
+                [$inst findITerm CLK] connect [[$buffer findITerm Y] getNet]
+            }
+            refresh_nets [lsort -unique $old_leaves]
+            lassign [choose_branch $buffer $pins $candidates [lrange $tap_masters 2 6] $target] input_net master arrival
+            lappend report [format "clock_early_%-3d %2d registers  mean %6.1f -> %6.1f ps  tree mean %6.1f ps  from %s through %s" \
+                $index [llength $insts] $before $arrival $mean [$input_net getName] $master]
+            incr index
+        }
+    }
+    return $report
+}
+
+# ----------------------------------------------------------------------------
+# Sizing on the routed layout
+# ----------------------------------------------------------------------------
+
+# Each branch buffer takes the size whose arrival on the extracted parasitics is nearest its
+# target; the input wire stays, so only the cell and its pin capacitance change. Returns the
+# report lines and the resized instances.
+proc size_branches {lead offset} {
+    global tap_masters
+    set block [ord::get_db_block]
+    set report {}
+    set resized {}
+    set means {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clock_lead_\d+$} $name]} {
+            set sinks {}
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    set macro [$iterm getInst]
+                }
+            }
+            set reference [mean_of_pins [sram_wrapper_pins $macro]]
+            set target [expr {$reference - $lead}]
+        } elseif {[regexp {^clock_early_\d+$} $name]} {
+            set sinks {}
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                }
+            }
+            set root [tree_top [[$inst findITerm A] getNet]]
+            if {![dict exists $means [$root getName]]} {
+                dict set means [$root getName] [mean_of_pins [tree_register_pins $root]]
+            }
+            set reference [dict get $means [$root getName]]
+            set target [expr {$reference - $offset}]
+        } else {
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        set before [mean_of_pins $sinks]
+        set best $old
+        set best_arrival $before
+        foreach master $tap_masters {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            set arrival [mean_of_pins $sinks]
+            if {abs($arrival - $target) < abs($best_arrival - $target) - 0.5} {
+                set best $master
+                set best_arrival $arrival
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $old} {
+            lappend resized $inst
+        }
+        lappend report [format "%-16s %-20s -> %-20s  %6.1f -> %6.1f ps ahead of %6.1f ps (target %5.1f)" $name \
+            $old $best [expr {$reference - $before}] [expr {$reference - $best_arrival}] $reference [expr {$reference - $target}]]
+    }
+    return [list $report $resized]
+}
