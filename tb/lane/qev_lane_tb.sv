@@ -59,6 +59,7 @@ module qev_lane_tb;
   endfunction
 
   task automatic finish_run();
+    $display("test=%s: %0d point words written to one bank while the other held a point", test, overlap_words);
     $display("test=%s: %0d cycles, %0d check failures", test, cycle, errors);
     if (errors > ERROR_LINES)
       $display("ERROR test=%s: %0d check failures, %0d printed", test, errors, ERROR_LINES);
@@ -427,6 +428,22 @@ module qev_lane_tb;
   bit          west_taken;
   int unsigned reset_age;
   int unsigned last_word_cycle;
+  int          word_spacing;
+
+  // Bank model of the dispatch rules: from reset the points fill bank 0 and
+  // bank 1 in turn, and a bank is free again once its quotient has left
+  int          model_fill;
+  bit          model_filling [2];
+  bit          model_held    [2];
+  logic [5:0]  model_point   [2];
+  int          model_order   [$];
+  int          overlap_words;
+
+  // First product strobe of a point sent to an idle lane
+  int          idle_strobe;
+  int unsigned idle_word_cycle;
+  logic [5:0]  idle_point;
+  int          idle_starts;
 
   logic         last_rst_n;
   logic         last_dsp_valid;
@@ -451,7 +468,51 @@ module qev_lane_tb;
     west_wait_transfers = 0;
     own_wait_transfers  = 0;
     own_wait_reported   = 0;
+    idle_strobe         = -1;
   endtask
+
+  function automatic void model_reset();
+    model_fill       = 0;
+    model_filling    = '{0, 0};
+    model_held       = '{0, 0};
+    model_order.delete();
+  endfunction
+
+  function automatic bit model_idle();
+    return !model_filling[0] && !model_filling[1] && !model_held[0] && !model_held[1];
+  endfunction
+
+  // The word on dsp_in, checked before the quotients of the same edge free a bank
+  function automatic void model_dispatch();
+    int bank;
+    bank = model_fill;
+    if (dsp_in_index[6]) begin
+      if (!model_idle())
+        fail($sformatf("constant %0d sent while the lane holds a point", dsp_in_index - 7'd64));
+      return;
+    end
+    if (model_held[bank])
+      fail($sformatf("dispatch wrote index %0d of bank %0d, which holds point %0d whose quotient has not left",
+                     dsp_in_index, bank, model_point[bank]));
+    if (model_held[1 - bank])
+      overlap_words++;
+    model_filling[bank] = 1;
+    if (dsp_in_last) begin
+      model_filling[bank] = 0;
+      model_held[bank]    = 1;
+      model_point[bank]   = dsp_in_point;
+      model_order.push_back(bank);
+      model_fill = 1 - bank;
+    end
+  endfunction
+
+  function automatic void model_release();
+    int bank;
+    if (model_order.size() == 0)
+      return;
+    bank = model_order.pop_front();
+    model_held[bank] = 0;
+  endfunction
 
   // Cycle of the n-th product strobe of the phase, or its forecast from the last one seen
   function automatic int unsigned strobe_forecast(int number);
@@ -505,6 +566,7 @@ module qev_lane_tb;
 
     if (own_match) begin
       void'(own_queue.pop_front());
+      model_release();
       credits++;
       phase_results++;
       own_results++;
@@ -528,6 +590,7 @@ module qev_lane_tb;
                      job_name(own_queue[0].job), own_queue[0].vector, lane_id, own_queue[0].point,
                      own_queue[0].data, res_out_point, res_out_data));
       void'(own_queue.pop_front());
+      model_release();
       credits++;
       phase_results++;
       own_results++;
@@ -580,11 +643,24 @@ module qev_lane_tb;
                          last_dsp_lane, last_dsp_index, last_dsp_point, last_dsp_last, last_dsp_data));
       end
 
+      // Dispatch rules (DR-01)
+      if (!rst_n || bist_en)
+        model_reset();
+      else if (dsp_in_valid && dsp_in_lane == lane_id)
+        model_dispatch();
+
       // Product strobes
       if (mul_done && rst_n) begin
         if (quiet)
           fail("mul_done while the functional units are held");
         strobe_cycles.push_back(cycle);
+        if (strobe_cycles.size() == idle_strobe + 1) begin
+          idle_starts++;
+          if (cycle - idle_word_cycle != IDLE_START)
+            fail($sformatf("first product strobe %0d cycles after the last word of point %0d into an idle lane, not %0d",
+                           cycle - idle_word_cycle, idle_point, IDLE_START));
+          idle_strobe = -1;
+        end
         if (judge_links && strobe_cycles.size() - phase_strobes > PRODUCTS * phase_points)
           fail($sformatf("product strobe %0d of the phase with only %0d points dispatched",
                          strobe_cycles.size() - phase_strobes, phase_points));
@@ -775,22 +851,32 @@ module qev_lane_tb;
   // point's last product strobe plus offset.
   task automatic send_point(int job, int vector, int point, int words, bit garbage, int reference, int offset);
     logic [255:0] data;
+    bit           idle;
     while (credits == 0)
       idle_cycle();
     credits--;
 
     for (int index = 0; index < words; index++) begin
-      if (index > 0)
+      if (index > 0) begin
         gap();
+        idle_cycles(word_spacing);
+      end
       if (index == words - 1 && reference >= 0) begin
         while (!last_word_due(reference, offset))
           idle_cycle();
       end
       data = garbage && index >= USED_WORDS ? random_word() : value_word(job, vector, index);
+      idle = own_queue.size() == 0 && index == words - 1;
       drive_cycle(1'b1, lane_id, 7'(index), 6'(point), index == words - 1, data);
     end
 
+    // Every earlier quotient has left, so the lane is idle and the start is timed
     last_word_cycle = cycle;
+    if (idle) begin
+      idle_strobe     = strobe_cycles.size();
+      idle_word_cycle = cycle;
+      idle_point      = 6'(point);
+    end
     own_queue.push_back('{point: 6'(point), data: quotient(job, vector), job: job, vector: vector});
     phase_points++;
   endtask
@@ -981,6 +1067,32 @@ module qev_lane_tb;
     foreach (offsets[k])
       $display("banks: last word at %0d cycles from the previous point's last product, first product %0d cycles after it",
                offsets[k], strobe_forecast(PRODUCTS * (k + 2)) - strobe_forecast(PRODUCTS * (k + 2) - 1));
+
+    // Dispatch fills the idle bank across the whole period of the point in
+    // the other bank, one word every 100 to 150 cycles, so its writes meet the
+    // sequencer's reads of every index of the active bank (DR-01)
+    for (int k = 0; k < 6; k++) begin
+      word_spacing = 100 + 25 * (k % 3);
+      send_point(JOB_A, 50 + k, 50 + k, POINT_WORDS, 1'b1, -1, 0);
+    end
+    word_spacing = 0;
+    wait_drain(3 * PRODUCTS * PRODUCT_CYCLES);
+    check_phase_end("banks spread words");
+    if (overlap_words < 5 * POINT_WORDS)
+      fail($sformatf("only %0d point words written to one bank while the other held a point", overlap_words));
+
+    // Single points into the idle lane after gaps of 1 to 6 cycles, so the
+    // last word meets the lane at both cycle parities and in both banks
+    idle_starts = 0;
+    for (int k = 0; k < 6; k++) begin
+      idle_cycles(k + 1);
+      send_point(JOB_A, 56 + k, 56 + k, k % 2 == 0 ? POINT_WORDS : USED_WORDS, 1'b1, -1, 0);
+      wait_drain(2 * PRODUCTS * PRODUCT_CYCLES);
+    end
+    check_phase_end("banks idle starts");
+    $display("banks: %0d starts into an idle lane timed", idle_starts);
+    if (idle_starts != 6)
+      fail($sformatf("%0d of 6 single points timed as starts into an idle lane", idle_starts));
 
     // Job b after a reset, words with gaps, first word after the reset ends
     gap_percent = 50;
@@ -1232,6 +1344,10 @@ module qev_lane_tb;
     west_ready_wait   = 0;
     reset_age         = 0;
     last_word_cycle   = 0;
+    word_spacing      = 0;
+    idle_starts       = 0;
+    overlap_words     = 0;
+    model_reset();
     last_rst_n        = 0;
     last_res_valid    = 0;
     last_res_held     = 0;
@@ -1245,7 +1361,7 @@ module qev_lane_tb;
 
     case (test)
       "workload":     begin lane_id = 2'd1; cycle_limit = 10000 + points * 5000; end
-      "banks":        begin lane_id = 2'd2; cycle_limit = 90000; end
+      "banks":        begin lane_id = 2'd2; cycle_limit = 160000; end
       "backpressure": begin lane_id = 2'd3; cycle_limit = 110000; end
       "bist":         begin lane_id = 2'd2; cycle_limit = 30000; end
       "reset":        begin lane_id = 2'd0; cycle_limit = 50000; end
