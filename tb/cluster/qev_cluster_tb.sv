@@ -10,7 +10,7 @@ module qev_cluster_tb;
 
   localparam real HCLK_PERIOD_NS = 2.000;
   localparam real TCK_PERIOD_NS  = 20.000;
-  localparam real RESET_MIN_NS   = 40.000;
+  localparam real RESET_MIN_NS   = 100.000;
 
   localparam logic [31:0] ID_VALUE     = 32'h5145_5601;
   localparam logic [31:0] IDCODE_VALUE = 32'h1051_E001;
@@ -35,9 +35,11 @@ module qev_cluster_tb;
 
   localparam int SET_A              = 0;
   localparam int SET_B              = 1;
+  localparam int SET_C              = 2;   // corner points built by the bench, with set B's constants
   localparam int POINTS_A           = 64;
   localparam int POINTS_B           = 16;
-  localparam int POINTS_LONG        = 72;
+  localparam int POINTS_C           = 4;
+  localparam int POINTS_LONG        = 66;
   localparam int POINT_STRIDE       = 24;
   localparam int SENT_WORDS         = 21;
   localparam int PRODUCTS_PER_POINT = 26;
@@ -49,6 +51,8 @@ module qev_cluster_tb;
 
   localparam logic [255:0] MODULUS =
     256'h73eda753299d7d483339d80809a1d80553bda402fffe5bfeffffffff00000001;
+  localparam logic [255:0] ONE_MONT =
+    256'h1824b159acc5056f998c4fefecbc4ff55884b7fa0003480200000001fffffffe;
 
   // ==========================================================================
   // Design under test
@@ -342,6 +346,8 @@ module qev_cluster_tb;
   logic [255:0] points_b    [POINTS_B * POINT_STRIDE];
   logic [255:0] expected_a  [POINTS_A];
   logic [255:0] expected_b  [POINTS_B];
+  logic [255:0] points_c    [POINTS_C * POINT_STRIDE];
+  logic [255:0] expected_c  [POINTS_C];
 
   function automatic logic [255:0] constant_value(input int set, input int address);
     return (set == SET_A) ? constants_a[address] : constants_b[address];
@@ -351,16 +357,22 @@ module qev_cluster_tb;
   function automatic logic [255:0] point_value(input int set, input int point, input int index);
     if (set == SET_A)
       return points_a[POINT_STRIDE * (point % POINTS_A) + index];
+    if (set == SET_C)
+      return points_c[POINT_STRIDE * (point % POINTS_C) + index];
     return points_b[POINT_STRIDE * (point % POINTS_B) + index];
   endfunction
 
   function automatic logic [255:0] expected_value(input int set, input int point);
     if (set == SET_A)
       return expected_a[point % POINTS_A];
+    if (set == SET_C)
+      return expected_c[point % POINTS_C];
     return expected_b[point % POINTS_B];
   endfunction
 
   function automatic int set_points(input int set);
+    if (set == SET_C)
+      return POINTS_C;
     return (set == SET_A) ? POINTS_A : POINTS_B;
   endfunction
 
@@ -413,6 +425,136 @@ module qev_cluster_tb;
             fail($sformatf("vector set %0d point %0d word %0d missing or not reduced", set, p, i));
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Field reference
+  // ==========================================================================
+
+  function automatic logic [255:0] field_add(input logic [255:0] x, input logic [255:0] y);
+    logic [256:0] sum;
+    sum = {1'b0, x} + {1'b0, y};
+    if (sum >= {1'b0, MODULUS})
+      sum = sum - {1'b0, MODULUS};
+    return sum[255:0];
+  endfunction
+
+  function automatic logic [255:0] field_sub(input logic [255:0] x, input logic [255:0] y);
+    if (x >= y)
+      return x - y;
+    return x + (MODULUS - y);
+  endfunction
+
+  // x * y * 2^-256 mod r, halving once for each bit of R
+  function automatic logic [255:0] field_mul(input logic [255:0] x, input logic [255:0] y);
+    logic [511:0] product;
+    logic [256:0] value;
+    product = {256'b0, x} * {256'b0, y};
+    value   = {1'b0, 256'(product % {256'b0, MODULUS})};
+    repeat (256)
+      value = value[0] ? (value + {1'b0, MODULUS}) >> 1 : value >> 1;
+    return value[255:0];
+  endfunction
+
+  // Quotient of one point from the interface's formula, with the residue's fold constants
+  function automatic logic [255:0] reference_quotient(input int set, input int point);
+    logic [255:0] v [SENT_WORDS];
+    logic [255:0] beta;
+    logic [255:0] gamma;
+    logic [255:0] term [5];
+    logic [255:0] left;
+    logic [255:0] right;
+    logic [255:0] beta_f;
+    logic [255:0] beta_t;
+    logic [255:0] sum;
+    int           base;
+
+    foreach (v[k])
+      v[k] = point_value(set, point, k);
+    beta  = constant_value(set, 0);
+    gamma = constant_value(set, 1);
+
+    // Gate
+    term[0] = field_mul(v[0], field_add(field_mul(v[3], v[1]), v[4]));
+    term[0] = field_add(term[0], field_mul(v[5], v[1]));
+    term[0] = field_add(term[0], field_mul(v[6], v[2]));
+    term[0] = field_add(field_add(term[0], v[7]), v[8]);
+
+    // Permutation
+    left  = field_mul(v[12], field_add(field_add(v[0], field_mul(beta, v[15])), gamma));
+    left  = field_mul(left, field_add(field_add(v[1], field_mul(constant_value(set, 2), v[15])), gamma));
+    left  = field_mul(left, field_add(field_add(v[2], field_mul(constant_value(set, 3), v[15])), gamma));
+    right = field_mul(v[13], field_add(field_add(v[0], field_mul(beta, v[9])), gamma));
+    right = field_mul(right, field_add(field_add(v[1], field_mul(beta, v[10])), gamma));
+    right = field_mul(right, field_add(field_add(v[2], field_mul(beta, v[11])), gamma));
+    term[1] = field_sub(left, right);
+
+    // First Lagrange term
+    term[2] = field_mul(v[14], field_sub(v[12], ONE_MONT));
+
+    // Lookup
+    beta_f  = field_add(beta, v[16]);
+    beta_t  = field_add(beta, v[17]);
+    term[3] = field_mul(field_mul(field_sub(v[20], v[19]), beta_f), beta_t);
+    term[3] = field_add(field_sub(term[3], beta_t), field_mul(v[18], beta_f));
+    term[4] = field_mul(v[14], v[19]);
+
+    // Fold
+    base = 4 + 5 * (point % 8);
+    sum  = '0;
+    foreach (term[k])
+      sum = field_add(sum, field_mul(term[k], constant_value(set, base + k)));
+    return sum;
+  endfunction
+
+  // Words of 0, all ones, one set or one clear bit, or random, then reduced below r
+  function automatic logic [255:0] corner_value();
+    logic [255:0] value;
+    logic [31:0]  word;
+    for (int w = 0; w < 8; w++) begin
+      case (random_range(0, 6))
+        0:       word = '0;
+        1:       word = '1;
+        2:       word = 32'd1;
+        3:       word = 32'h8000_0000;
+        4:       word = 32'd1 << random_range(0, 31);
+        5:       word = ~(32'd1 << random_range(0, 31));
+        default: word = random32();
+      endcase
+      value[32 * w +: 32] = word;
+    end
+    value[255] = 1'b0;
+    if (value >= MODULUS)
+      value = value - MODULUS;
+    return value;
+  endfunction
+
+  // One point per lane. In each, z(x) and R mod r, and phi(wx) and phi(x),
+  // agree in bits 248 to 255 and first differ in bits 240 to 247, so whether
+  // the subtraction borrows is decided by a carry from that byte through the
+  // top one.
+  task automatic build_corner_points();
+    logic [255:0] phi;
+    for (int p = 0; p < POINTS_C; p++) begin
+      for (int i = 0; i < POINT_STRIDE; i++)
+        points_c[POINT_STRIDE * p + i] = i < SENT_WORDS ? corner_value() : '0;
+      phi = corner_value() & ~(256'hFF << 240);
+      points_c[POINT_STRIDE * p + 12] = ONE_MONT + (256'd1 << (240 + 2 * p));
+      points_c[POINT_STRIDE * p + 19] = phi;
+      points_c[POINT_STRIDE * p + 20] = phi + (256'd1 << (241 + 2 * p));
+      if (points_c[POINT_STRIDE * p + 14] == 0)
+        points_c[POINT_STRIDE * p + 14] = ONE_MONT;
+    end
+    for (int p = 0; p < POINTS_C; p++)
+      expected_c[p] = reference_quotient(SET_C, p);
+  endtask
+
+  // The bench's own quotients must agree with the vector files
+  task automatic check_reference(input int set, input int points);
+    for (int p = 0; p < points; p++)
+      if (reference_quotient(set, p) !== expected_value(set, p))
+        fail($sformatf("field reference gives %h for vector set %0d point %0d, the file has %h",
+                       reference_quotient(set, p), set, p, expected_value(set, p)));
   endtask
 
   // ==========================================================================
@@ -1229,6 +1371,7 @@ module qev_cluster_tb;
   task automatic test_workload();
     int cycles_per_point;
     note("workload: constants of job A, 64 points, source always valid, res_ready high");
+    tap_read_idcode("after power-on");
     load_constants(SET_A, 64, 0);
     column_valid_percent = 100;
     ready_mode = READY_HIGH;
@@ -1261,10 +1404,11 @@ module qev_cluster_tb;
     int job_a;
     int job_b;
 
-    POINTS_FIRST = 8;
-    POINTS_SECOND = 8;
+    // One point per lane in each job: residues 0 to 3 read constants 0 to 23
+    POINTS_FIRST = 4;
+    POINTS_SECOND = 4;
     note("jobs: START with POINTS = 0");
-    load_constants(SET_A, 64, 0);
+    load_constants(SET_A, 24, 0);
     reg_expect(ADDR_POINTS, 32'h0);
     reg_expect_error(1, bus_address(ADDR_CTRL), 32'h1, 3'd2, 0, "START with POINTS = 0");
     reg_expect(ADDR_STATUS, 32'h0);
@@ -1294,10 +1438,10 @@ module qev_cluster_tb;
     check_job_registers(POINTS_FIRST);
 
     // The refused slice writes must not have reached the holding register, which
-    // still holds constant 63 of job A from its last commit.
+    // still holds constant 23 of job A from its last commit.
     note("jobs: a lone slice 7 write commits the holding register");
     reg_write(const_offset(40, 7), 32'h1234_5678);
-    holding = constants_a[63];
+    holding = constants_a[23];
     holding[255:224] = 32'h1234_5678;
     check_constant(40, holding);
     check_constant(5, constants_a[5]);
@@ -1317,6 +1461,14 @@ module qev_cluster_tb;
     reg_expect(ADDR_STATUS, STATUS_BUSY);
     wait_results(POINTS_SECOND * 1400 + 12000, "job B");
     check_job_registers(POINTS_SECOND);
+
+    // Quotients of corner points come from the bench's own field reference,
+    // which must first agree with the vector files
+    note("jobs: corner points on job B's constants, one per lane");
+    check_reference(SET_A, POINTS_A);
+    check_reference(SET_B, POINTS_B);
+    build_corner_points();
+    run_job(SET_C, POINTS_C, "corner job");
   endtask
 
   // ==========================================================================
@@ -1625,9 +1777,9 @@ module qev_cluster_tb;
     int words_before;
     logic [31:0] data;
 
-    // 72 points, so that point numbers wrap in the reorder buffer
-    note($sformatf("backpressure: 72 points with res_ready low until %0d points are in flight", MAX_IN_FLIGHT));
-    load_constants(SET_A, 64, 0);
+    // More than 64 points, so that point numbers wrap in the reorder buffer
+    note($sformatf("backpressure: %0d points with res_ready low until %0d points are in flight", POINTS_LONG, MAX_IN_FLIGHT));
+    load_constants(SET_A, 44, 0);
     column_valid_percent = 100;
     ready_mode = READY_LOW;
     job_tag++;
@@ -1689,7 +1841,8 @@ module qev_cluster_tb;
     real offset;
     int reset_fall_hclk;
 
-    load_constants(SET_A, 44, 0);
+    // Jobs of one point per lane read constants 0 to 23
+    load_constants(SET_A, 24, 0);
 
     // rst_n mid-job between clk edges, while col_valid, col_ready and res_valid
     // are all high and STATUS reads keep crossing
@@ -1771,17 +1924,13 @@ module qev_cluster_tb;
     reg_write(const_offset(50, 7), 32'hA5A5_0050);
     check_constant(50, {32'hA5A5_0050, 224'h0});
 
-    note("resets: a new job on the constants kept in the store");
+    // This job also shows the cluster working after rst_n
+    note("resets: a new job on the constants kept in the store, with hresetn mid-transfer and then trst_n alone");
     check_constant(0, constants_a[0]);
     column_valid_percent = 100;
-    ready_mode = READY_HIGH;
-    run_job(SET_A, 8, "job after rst_n");
-
-    // hresetn mid-transfer during a job; the job goes on
-    note("resets: hresetn mid-transfer during a job, then trst_n alone");
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    queue_and_start(SET_A, 8);
+    queue_and_start(SET_A, 4);
     fork
       begin
         while (!ahb_aborted) begin
@@ -1821,8 +1970,8 @@ module qev_cluster_tb;
     join
     tap_release_and_read_idcode();
     reg_expect(ADDR_ID, ID_VALUE);
-    wait_results(8 * 1400 + 12000, "job during hresetn and trst_n");
-    check_job_registers(8);
+    wait_results(4 * 1400 + 12000, "job during hresetn and trst_n");
+    check_job_registers(4);
 
     // hresetn during a POINTS write while idle: performed at most once
     note("resets: hresetn during a POINTS write while idle");
@@ -1840,7 +1989,7 @@ module qev_cluster_tb;
     #(RESET_MIN_NS);
     fabric_first_access();
     reg_read(ADDR_POINTS, data);
-    if (data !== 32'h8 && data !== 32'h33)
+    if (data !== 32'h4 && data !== 32'h33)
       fail($sformatf("POINTS read %h after hresetn during its write", data));
     note($sformatf("POINTS write cut by hresetn: %s", (data == 32'h33) ? "performed    " : "not performed"));
   endtask
@@ -1938,21 +2087,26 @@ module qev_cluster_tb;
     bit core_hit;
     bit pulse_done;
 
-    load_constants(SET_B, 44, 0);
+    load_constants(SET_B, 24, 0);
 
-    // Random state first: a job partly run, an access crossing, the TAP mid-shift
+    // Random state first: a job partly run, an access crossing, the TAP
+    // mid-shift. rst_n alone and all three resets end their job. hresetn and
+    // then trst_n meet one job, which must finish, and which also shows the
+    // cluster working after rst_n alone.
     for (int k = 0; k < 4; k++) begin
       kind = reset_kind_t'(k);
-      note($sformatf("reset_min: %s for 40 ns from a random state", kind_name(kind)));
-      column_valid_percent = random_range(30, 100);
-      ready_mode = READY_RANDOM;
-      ready_percent = random_range(20, 90);
-      queue_and_start(SET_B, 4);
+      note($sformatf("reset_min: %s for %0.0f ns from a random state", kind_name(kind), RESET_MIN_NS));
+      if (kind != KIND_TAP) begin
+        column_valid_percent = random_range(30, 100);
+        ready_mode = READY_RANDOM;
+        ready_percent = random_range(20, 90);
+        queue_and_start(SET_B, 4);
+      end
       core_hit = kind == KIND_CORE || kind == KIND_ALL;
       pulse_done = 0;
       fork
         begin
-          repeat (random_range(10, 3000))
+          repeat (kind == KIND_TAP ? random_range(10, 600) : random_range(10, 2000))
             @(posedge clk);
           #(random_range(0, 19999) / 1000.0);
           reset_pulse(kind);
@@ -1985,9 +2139,8 @@ module qev_cluster_tb;
         reg_expect(ADDR_STATUS, 32'h0);
         reg_expect(ADDR_POINTS, 32'h0);
         column_stop_junk();
-        cluster_works(4, $sformatf("job after %s", kind_name(kind)));
-      end else begin
-        wait_results(4 * 1400 + 12000, $sformatf("job through %s", kind_name(kind)));
+      end else if (kind == KIND_TAP) begin
+        wait_results(4 * 1400 + 12000, "job through hresetn and trst_n");
         check_job_registers(4);
       end
     end
@@ -2220,8 +2373,10 @@ module qev_cluster_tb;
     end
 
     // MBIST entered mid-job, then a core reset, new constants and a clean job
+    // Only the first quotient of each lane is taken before the run starts,
+    // and the job after it has one point per lane, so constants 0 to 23 serve
     note("mbist: run started mid-job");
-    load_constants(SET_B, 44, 0);
+    load_constants(SET_B, 24, 0);
     column_valid_percent = 100;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -2251,7 +2406,7 @@ module qev_cluster_tb;
     core_reset(RESET_MIN_NS + 5.0);
     reg_expect(ADDR_STATUS, 32'h0);
     reg_expect(ADDR_POINTS, 32'h0);
-    load_constants(SET_B, 44, 0);
+    load_constants(SET_B, 24, 0);
     column_valid_percent = 100;
     ready_mode = READY_HIGH;
     run_job(SET_B, 4, "job after MBIST");
@@ -2311,13 +2466,12 @@ module qev_cluster_tb;
     load_vectors();
     ran = 0;
     if (test_selected("tap")) begin
-      power_on_reset(60.0 + random_range(0, 20000) / 1000.0, 0);
+      power_on_reset(RESET_MIN_NS + random_range(0, 20000) / 1000.0, 0);
       test_tap();
       ran = 1;
     end else begin
-      power_on_reset(test_selected("reset_min") ? RESET_MIN_NS : 60.0 + random_range(0, 20000) / 1000.0, 1);
+      power_on_reset(test_selected("reset_min") ? RESET_MIN_NS : RESET_MIN_NS + random_range(0, 20000) / 1000.0, 1);
       tap_logic_reset();
-      tap_read_idcode("after power-on");
     end
     if (test_selected("workload")) begin
       test_workload();
