@@ -147,31 +147,46 @@ proc refresh_nets {nets} {
     sta::delays_invalid
 }
 
-# Branch buffer of one group of sinks: its input net and master, tried in turn, with the sinks'
-# mean arrival for each; the choice is the one nearest the target. A new size changes no wire.
+# Branch buffer of one group of sinks: its input net and master, the sinks' mean arrival read for
+# each, the choice the one nearest the target. Every candidate net is read with a middle size, and
+# every size is read on the two nets that came nearest. A new size moves the pins, so both nets
+# are estimated again after each change.
+proc branch_arrival {buffer master nets sink_pins} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    refresh_nets $nets
+    return [mean_of_pins $sink_pins]
+}
+
 proc choose_branch {buffer sink_pins candidates masters target} {
-    set chosen {}
-    set chosen_error 1e9
     set output [[$buffer findITerm Y] getNet]
+    set middle [lindex $masters [expr {[llength $masters] / 2}]]
+    set ranked {}
     foreach input_net $candidates {
         [$buffer findITerm A] connect $input_net
-        refresh_nets [list $input_net $output]
+        set arrival [branch_arrival $buffer $middle [list $input_net $output] $sink_pins]
+        lappend ranked [list [expr {abs($arrival - $target)}] $input_net]
+        [$buffer findITerm A] disconnect
+        refresh_nets [list $input_net]
+    }
+    set chosen {}
+    set chosen_error 1e9
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 1] {
+        set input_net [lindex $entry 1]
+        [$buffer findITerm A] connect $input_net
         foreach master $masters {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            set arrival [mean_of_pins $sink_pins]
+            set arrival [branch_arrival $buffer $master [list $input_net $output] $sink_pins]
             if {abs($arrival - $target) < $chosen_error} {
-                set chosen [list $input_net $master $arrival]
+                set chosen [list $input_net $master]
                 set chosen_error [expr {abs($arrival - $target)}]
             }
         }
         [$buffer findITerm A] disconnect
         refresh_nets [list $input_net]
     }
-    lassign $chosen input_net master arrival
+    lassign $chosen input_net master
     [$buffer findITerm A] connect $input_net
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-    refresh_nets [list $input_net $output]
-    return [list $input_net $master [mean_of_pins $sink_pins]]
+    set arrival [branch_arrival $buffer $master [list $input_net $output] $sink_pins]
+    return [list $input_net $master $arrival]
 }
 
 proc new_branch_buffer {name x y} {
@@ -190,8 +205,8 @@ proc new_branch_buffer {name x y} {
 # ----------------------------------------------------------------------------
 
 # Each macro's clock pin gets a buffer beside it, fed from the tree net on the path to the leaf
-# buffer nearest the macro, or from another net of the same tree within 25 um, that brings its
-# clock closest to 25 ps ahead of the mean of its wrapper's registers. The macro has only a typical
+# buffer nearest the macro, or from one of the four nets of the same tree nearest it within 25 um,
+# that brings its clock closest to 25 ps ahead of the mean of its wrapper's registers. The macro has only a typical
 # view with 50 ps of hold, and the wrapper registers have setup slack to give.
 proc sram_wrapper_pins {inst} {
     set wrapper [regsub {\.u_macro$} [$inst getName] ""]
@@ -233,21 +248,24 @@ proc build_sram_leads {sram_clocks lead} {
         set candidates [tree_ancestors $leaf]
         set reach [expr {25.0 * [$block getDbUnitsPerMicron]}]
         set root [tree_root $leaf]
+        set nearby {}
         foreach other [$block getNets] {
             if {[$other getSigType] ne "CLOCK" || $other in $candidates} continue
             set output [$other getFirstOutput]
             if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
             set distance [expr {abs([lindex [$output getAvgXY] 1] - $macro_x) + abs([lindex [$output getAvgXY] 2] - $macro_y)}]
             if {$distance <= $reach && [tree_root $other] eq $root} {
-                lappend candidates $other
+                lappend nearby [list $distance $other]
             }
         }
+        foreach entry [lrange [lsort -real -index 0 $nearby] 0 3] {
+            lappend candidates [lindex $entry 1]
+        }
 
-        # The middle sizes are tried here, so that the ECO stage can move the branch either way.
         set buffer [new_branch_buffer clock_lead_$index $macro_x $macro_y]
         $macro_pin connect [[$buffer findITerm Y] getNet]
-        lassign [choose_branch $buffer [list [$inst getName]/clk] $candidates \
-            [lrange $tap_masters 2 6] $target] input_net master arrival
+        lassign [choose_branch $buffer [list [$inst getName]/clk] $candidates $tap_masters $target] \
+            input_net master arrival
         lappend report [format "%-28s register mean %6.1f ps  lead %5.1f ps  from %s through %s" \
             [$inst getName] [expr {$target + $lead}] [expr {$target + $lead - $arrival}] [$input_net getName] $master]
         incr index
@@ -324,7 +342,7 @@ proc build_early_branches {patterns offset} {
                 [$inst findITerm CLK] connect [[$buffer findITerm Y] getNet]
             }
             refresh_nets [lsort -unique $old_leaves]
-            lassign [choose_branch $buffer $pins $candidates [lrange $tap_masters 2 6] $target] input_net master arrival
+            lassign [choose_branch $buffer $pins $candidates $tap_masters $target] input_net master arrival
             lappend report [format "clock_early_%-3d %2d registers  mean %6.1f -> %6.1f ps  tree mean %6.1f ps  from %s through %s" \
                 $index [llength $insts] $before $arrival $mean [$input_net getName] $master]
             incr index
