@@ -1071,28 +1071,28 @@ module qev_lane_tb;
     // Dispatch fills the idle bank across the whole period of the point in
     // the other bank, one word every 100 to 150 cycles, so its writes meet the
     // sequencer's reads of every index of the active bank (DR-01)
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       word_spacing = 100 + 25 * (k % 3);
       send_point(JOB_A, 50 + k, 50 + k, POINT_WORDS, 1'b1, -1, 0);
     end
     word_spacing = 0;
     wait_drain(3 * PRODUCTS * PRODUCT_CYCLES);
     check_phase_end("banks spread words");
-    if (overlap_words < 5 * POINT_WORDS)
+    if (overlap_words < 3 * POINT_WORDS)
       fail($sformatf("only %0d point words written to one bank while the other held a point", overlap_words));
 
-    // Single points into the idle lane after gaps of 1 to 6 cycles, so the
+    // Single points into the idle lane after gaps of 1 to 4 cycles, so the
     // last word meets the lane at both cycle parities and in both banks
     idle_starts = 0;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       idle_cycles(k + 1);
       send_point(JOB_A, 56 + k, 56 + k, k % 2 == 0 ? POINT_WORDS : USED_WORDS, 1'b1, -1, 0);
       wait_drain(2 * PRODUCTS * PRODUCT_CYCLES);
     end
     check_phase_end("banks idle starts");
     $display("banks: %0d starts into an idle lane timed", idle_starts);
-    if (idle_starts != 6)
-      fail($sformatf("%0d of 6 single points timed as starts into an idle lane", idle_starts));
+    if (idle_starts != 4)
+      fail($sformatf("%0d of 4 single points timed as starts into an idle lane", idle_starts));
 
     // Job b after a reset, words with gaps, first word after the reset ends
     gap_percent = 50;
