@@ -149,8 +149,8 @@ proc refresh_nets {nets} {
 
 # Branch buffer of one group of sinks: its input net and master, the sinks' mean arrival read for
 # each, the choice the one nearest the target. Every candidate net is read with a middle size, and
-# every size is read on the two nets that came nearest. A new size moves the pins, so both nets
-# are estimated again after each change.
+# every size is read on the BRANCH_NETS nets (two unless a level sets it) that came nearest. A
+# new size moves the pins, so both nets are estimated again after each change.
 proc branch_arrival {buffer master nets sink_pins} {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     refresh_nets $nets
@@ -170,7 +170,7 @@ proc choose_branch {buffer sink_pins candidates masters target} {
     }
     set chosen {}
     set chosen_error 1e9
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 1] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {[env_or BRANCH_NETS 2] - 1}]] {
         set input_net [lindex $entry 1]
         [$buffer findITerm A] connect $input_net
         foreach master $masters {

@@ -253,7 +253,24 @@ if {[env_or BLOCK_OBS_LEFS ""] ne ""} {
 }
 
 # Detailed routing of the destroyed and new nets, and repair of what is left
-detailed_route -output_drc $level_dir/reports/${stem}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# The router can stop on a pin that lost its access point beside a resized cell (DRT-1231), on a
+# net that was not touched: that net's wires go too and the routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $level_dir/reports/${stem}_drc.rpt \
+                           -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        error "eco: $message, and no routed net on $pin"
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    note "detailed routing stopped without an access point at $pin; the wires of [[$iterm getNet] getName] destroyed, attempt [expr {$attempt + 1}]"
+}
 connect_supplies
 write_db $level_dir/8_eco.odb
 

@@ -2,10 +2,11 @@
 # route.mk : clock tree, routing and final layout stages
 # ============================================================================
 
-# Thread count of the routing stages, pinned so that runs compare
-PNR_THREADS    ?= 6
+# Thread count of the routing stages, pinned per level so that runs compare
+PNR_THREADS_qev_lane    ?= 6
+PNR_THREADS_qev_cluster ?= 10
 
-$(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb $(BUILD)/%/8_route.odb $(BUILD)/%/8_eco.odb $(BUILD)/%/9_final.odb: THREADS = $(PNR_THREADS)
+$(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb $(BUILD)/%/8_route.odb $(BUILD)/%/8_eco.odb $(BUILD)/%/9_final.odb: THREADS = $(PNR_THREADS_$*)
 
 # 7 Clock tree and timing repair at SS and FF, then hold repair in the test modes where a level
 # names their constraints (flow/hold_test.tcl)

@@ -31,3 +31,5 @@ CASE_FREE_PINS_qev_cluster := test_mode/QN
 TEST_HOLD_SDCS_qev_cluster := constraints/qev_cluster/scan_capture.sdc constraints/qev_cluster/scan_shift.sdc
 # Input ports whose registers get a clock branch of their own ahead of the tree's mean (flow/clock_taps.tcl)
 EARLY_PORTS_qev_cluster   := col_* res_ready hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready
+# Candidate nets on which every size of a branch buffer is tried; one, since each try re-times the top
+BRANCH_NETS_qev_cluster   := 1
