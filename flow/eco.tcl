@@ -212,6 +212,7 @@ foreach name $violation_nets {
 }
 set moved 0
 set changed 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
@@ -226,6 +227,40 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
+        }
+    }
+    lappend changed_boxes [$inst getBBox]
+}
+
+# A cell that changed or moved can take the access points of its neighbours' pins (DRT-1231 on a
+# scan-enable pin beside a resized branch buffer, run lane-eco-4), so the nets of every cell that
+# abuts it are routed again too.
+set reach_dbu [expr {round(0.3 * $dbu)}]
+set bin_dbu   [expr {round(5.0 * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set other [$inst getBBox]
+    dict lappend bins [expr {[$other xMin] / $bin_dbu}],[expr {[$other yMin] / $bin_dbu}] $inst
+}
+foreach box $changed_boxes {
+    set near {}
+    for {set bx [expr {([$box xMin] - $bin_dbu) / $bin_dbu}]} {$bx <= [$box xMax] / $bin_dbu} {incr bx} {
+        for {set by [expr {([$box yMin] - $bin_dbu) / $bin_dbu}]} {$by <= [$box yMax] / $bin_dbu} {incr by} {
+            if {[dict exists $bins $bx,$by]} {
+                lappend near {*}[dict get $bins $bx,$by]
+            }
+        }
+    }
+    foreach inst $near {
+        set other [$inst getBBox]
+        if {[$other xMax] < [$box xMin] - $reach_dbu || [$other xMin] > [$box xMax] + $reach_dbu ||
+            [$other yMax] < [$box yMin] - $reach_dbu || [$other yMin] > [$box yMax] + $reach_dbu} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set touched [$net getName] $net
+            }
         }
     }
 }

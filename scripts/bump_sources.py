@@ -18,7 +18,8 @@ The strap positions follow flow/qev_cluster/pdn.tcl, as pdngen draws them: the c
 first M9 strap, of VSS, lies the offset east of the core's west edge, and each rail has a 1.8 um
 strap every 10 um, VDD 5 um east of VSS.
 
-    python3 scripts/bump_sources.py --core X0 Y0 X1 Y1 --lanes X Y X Y X Y X Y --write signoff/qev_cluster.toml
+    python3 scripts/bump_sources.py --core 1.08 1.08 428.49 341.82 \
+        --lanes 135.405 105.453 296.109 105.453 135.405 266.733 296.109 266.733 --write signoff/qev_cluster.toml
 """
 import argparse
 import re
