@@ -189,6 +189,13 @@ proc choose_branch {buffer sink_pins candidates masters target} {
     return [list $input_net $master $arrival]
 }
 
+# Sizes for a buffer that drives a group of registers: below BUFx4 the clock edge at 16 flops
+# slowed to 145 ps and their hold time rose to 20 ps (-2.0 ps at sign-off, run lane-eco-6).
+proc group_masters {} {
+    global tap_masters
+    return [lrange $tap_masters 2 end]
+}
+
 proc new_branch_buffer {name x y} {
     set block  [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] $name]
@@ -342,7 +349,7 @@ proc build_early_branches {patterns offset} {
                 [$inst findITerm CLK] connect [[$buffer findITerm Y] getNet]
             }
             refresh_nets [lsort -unique $old_leaves]
-            lassign [choose_branch $buffer $pins $candidates $tap_masters $target] input_net master arrival
+            lassign [choose_branch $buffer $pins $candidates [group_masters] $target] input_net master arrival
             lappend report [format "clock_early_%-3d %2d registers  mean %6.1f -> %6.1f ps  tree mean %6.1f ps  from %s through %s" \
                 $index [llength $insts] $before $arrival $mean [$input_net getName] $master]
             incr index
@@ -394,9 +401,10 @@ proc size_branches {lead offset} {
         }
         set old [[$inst getMaster] getName]
         set before [mean_of_pins $sinks]
-        set best $old
-        set best_arrival $before
-        foreach master $tap_masters {
+        set masters [expr {[string match clock_early_* $name] ? [group_masters] : $tap_masters}]
+        set best ""
+        set best_arrival 1e9
+        foreach master $masters {
             $inst swapMaster [[ord::get_db] findMaster $master]
             set arrival [mean_of_pins $sinks]
             if {abs($arrival - $target) < abs($best_arrival - $target) - 0.5} {

@@ -124,15 +124,18 @@ global_route -start_incremental
 # read a few ps worse: the lane's ECO reached +0.1 ps here, -1.2 ps after its rerouting and
 # -8.1 ps at sign-off (res_out_ready into the result registers' enables).
 if {$pass eq "func"} {
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-    repair_hold [env_or HOLD_MARGIN_PS 10]
 
-    # Own clock branches sized on the extracted parasitics
+    # Own clock branches sized on the extracted parasitics, ahead of the repair, which must see
+    # the clock that they give: sized after it, they left -2.5 ps of hold at SS on a port
+    # register at sign-off (run lane-eco-5)
     lassign [size_branches [env_or SRAM_LEAD_PS 25] [env_or EARLY_OFFSET_PS 8]] branch_report resized
     foreach line $branch_report {
         note "branch $line"
     }
+
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    repair_hold [env_or HOLD_MARGIN_PS 10]
 } elseif {$pass eq "test"} {
     foreach sdc $::env(TEST_HOLD_SDCS) {
         if {$sdc ne [lindex $::env(TEST_HOLD_SDCS) 0]} {
