@@ -568,9 +568,12 @@ without the M6 obstruction and places that obstruction over each lane as a
 top-level obstruction, which blocks M6 exactly as before and leaves M7
 free. The hand-off and sign-off views keep the full abstract.
 
-The die size follows from the lane array and the strips. The width is
-40 + 12 + 122 + 12 + 122 + 12 + 40 = 360 um and the height is
-27 + 12 + 122 + 12 + 122 = 295 um, both estimates.
+The die size follows from the lane array and the strips. With the lane of
+149.85 um square (Section 10.1) the cluster is 429.57 x 342.90 um
+(147,300 um2, within the 148,000 um2 of the locked outline), with channels
+of 10.85 um between the lanes of a row and 11.43 um between the rows (run
+cluster-place-8). The plan's first estimate, with a 122 um lane, was
+360 x 295 um.
 
 9. Clocking
 ===========
@@ -608,7 +611,56 @@ registers, so the insertion cancels out of them.
 
 In the scan modes ``tck`` drives the same trunk through the clock
 multiplexers at the entry, so the lockup latches at the lane boundaries see
-the same tree.
+the same tree. The fabric tree and the TAP's registers take ``tck`` through
+strings of buffers that bring their mean arrival within 10 ps below the
+core tree's in scan capture, so that the crossings between them and the
+core, which are timed on one clock in the scan modes, need no hold buffers.
+``hclk`` does not pass those strings.
+
+Each SRAM clock pin has a buffer of its own beside it, fed from the tree
+net that gives the lead of 20 to 30 ps, and the ECO stage sizes that buffer
+again on the extracted parasitics of the routed layout, so that one cell
+moves that branch alone. The registers behind the data inputs of each level
+are clocked on branches of their own, each a buffer at the centre of up to
+16 registers along the edge, fed from the tree net that brings them 8 ps
+ahead of the tree's mean arrival, and sized again in the ECO stage in the
+same way.
+
+Scan chains are stitched in placement order before the tree is built, and
+each segment between two lockup latches is put in a new order once the tree
+exists: from its entry, the nearest flop on the leaf clock net of the last
+one, or else the nearest flop. A shift hop within one leaf has almost no
+skew, so its hold slack at FF is the flop's clock-to-QN less the scan
+input's hold time and the 10 ps uncertainty, about 16 ps, and it needs no
+hold buffer. Hold is repaired to 10 ps at both corners after the tree and
+again on the routed layout, since a level's hold read flat at the top was
+up to 6 ps worse than alone.
+
+9.1 Port timing
+---------------
+
+Port budgets count from the mean clock arrival at the registers of the
+port's clock, so the insertion cancels out of them. The maximum input and
+output delays are the specification's budgets (the lane's are 600 ps each
+way, half the period less the uncertainty, which also covers a 12 um
+channel). The minimum delays are set by what the far side gives, as the
+table below derives.
+
+==============================  ==========  ===========================================================
+Item                            Value       Derivation
+==============================  ==========  ===========================================================
+Minimum input delay, data       25 ps       every data input is driven by a register, whose clock-to-QN
+                                            at FF is at least 25 ps (SDFHx1 without load); no wire counted
+Minimum output delay, data      0 ps        the receiving register is clocked no later than the mean and
+                                            its hold time is below the 10 ps uncertainty
+Minimum delays, scan and TAP    0 ps        the tester's timing, 8 ns budgets
+==============================  ==========  ===========================================================
+
+The lane's data inputs are driven by the top's dispatch registers and by
+the west lane's output registers, whose words cross the lane on a long wire
+(about 250 ps at SS), so the 25 ps minimum is set by the top. The top's own
+flat hold timing in every mode at FF confirms the figure on the final
+layouts.
 
 10. Sizes and Margins
 =====================
@@ -616,20 +668,28 @@ the same tree.
 10.1 Area
 ---------
 
-The lane area is derived in the table below. All figures are estimates
-until the first placement.
+The lane area is derived in the table below from the measured design. The
+plan's estimate of 26,000 instances at 0.16 um2 (4,200 um2) was low: the
+256-bit datapaths map to small cells, about 0.14 um2 each.
 
 ===========================================  ================  ============================================
 Item                                         Value             Derivation
 ===========================================  ================  ============================================
 Macros                                       6,224 um2         4 x 33.25 x 46.8
-Macros with halos                            about 7,000 um2
-Standard cells                               about 4,200 um2   26,000 instances at about 0.16 um2
-Core less macros and halos                   about 7,800 um2   4,200 / 0.54
-Lane core                                    about 14,800 um2  about 122 x 122 um
-Utilization, project definition              54%               standard cells over core less macros and halos
-Utilization, ``utilisation_pct``             about 70%         (4,200 + 6,224) / 14,800
+Macros with 2.16 um halos                    6,940 um2         4 x 48.96 x 35.41
+Standard cells after scan insertion          6,836 um2         run lane-place-5
+Cell growth to the final layout              1.17              6,836 to 8,010 um2 in run lane-eco-3
+Core less macros and halos                   14,875 um2        6,836 x 1.17 / 0.54
+Lane core                                    147.69 um square  rounded up to the row height
+Lane die                                     149.85 um square  1.08 um margin, 22,455 um2 (goal 22,500 um2)
+Standard cells, final                        7,760 um2         run lane-eco-7, 53,211 cells without taps and fill
+Utilization, project definition              52.2%             final cells over core less macros and halos
+Utilization, ``utilisation_pct``             about 64%         (7,760 + 6,224) / 21,812
 ===========================================  ================  ============================================
+
+The growth was measured on a lane with 5,526 hold buffers. With the hold
+repair taken to its causes the final lane has 2,919, so the same growth now
+leaves it at 52.2%, inside the 50 to 55% band.
 
 Utilization is defined as standard-cell area (taps, clock and repair buffers
 included, fill and decap excluded) over the core area less the macros and
@@ -643,8 +703,8 @@ The top needs about 10,500 um2 for its contents: 14,000 instances at about
 macros take 2 x 16.72 x 84 + 2 x 33.25 x 46.8 = 5,921 um2, or about 6,400 um2
 with halos. The strips as placed cover about 30,200 um2 (2 x 40 x 256 +
 360 x 27), because their widths are set by the macros and their lengths by
-the lane array. The die is about 360 x 295 um (106,200 um2), of which the
-four lanes take 59,500 um2.
+the lane array. The die is 429.57 x 342.90 um (147,300 um2), of which the
+four lanes take 89,820 um2 (run cluster-place-8).
 
 10.2 Power and IR drop
 ----------------------

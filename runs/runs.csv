@@ -55,3 +55,12 @@ cluster-route-6,2026-12-26,b119d07,qev_cluster,detailed route,72.6,0,11.4,0,0,,"
 cluster-eco-5,2026-12-26,b119d07,qev_cluster,ECO and GDS,72.6,0,11.4,,0,,"no router violation to mend and no repair; the wires of 2 nets routed again"
 cluster-eco-6,2026-12-26,f38fe84,qev_cluster,ECO test-mode pass and GDS,,,20.3,,0,,"second ECO pass on cluster-eco-5 in the scan capture and scan shift constraints: 15 hold buffers, hold at FF +11.4 -> +20.3 ps (flow extraction, test modes); routed with 18 violations after the first pass, 0 after the fourth"
 cluster-eco-7,2026-12-26,266c947,qev_cluster,ECO test-mode pass and GDS,,,27.4,,0,,"first pass as cluster-eco-5; second pass in scan capture (100 hold buffers, hold at FF -0.1 -> +30.0 ps) then scan shift (50); routed from 803 violations after the first pass to 0 after the fourth; hold at FF +27.4 ps in the test modes after routing (flow extraction)"
+lane-place-5,2026-12-27,46f2b7e,qev_lane,detailed placement,0.0,0,,,,,"rebuilt from an empty build folder; core 147.69 um square (die 149.85 um, 22,455 um2) from the measured cell growth of 1.17"
+lane-cts-5,2026-12-27,46f2b7e,qev_lane,clock tree,14.9,0,9.5,,,,"chains reordered by clock leaf (leaf changes 4,575 -> 984), 10 ps hold margin: 1,928 hold buffers (4,910 in lane-cts-4); branch choice read on stale parasitics, SRAM leads -2.3 to 7.9 ps; stopped at global route"
+lane-cts-6,2026-12-27,c7d98be,qev_lane,clock tree,14.7,0,9.4,,,,"branches re-estimated after each change: SRAM leads 23.8 to 33.4 ps, port-register groups 227.0 to 252.0 ps against a 245.1 ps mean; 1,618 hold buffers"
+lane-grt-5,2026-12-27,c7d98be,qev_lane,global route,2.3,0,12.6,0,,,
+lane-route-5,2026-12-27,c7d98be,qev_lane,detailed route,-0.1,-0.1,9.0,0,0,,
+lane-eco-4,2026-12-27,99a4e0a,qev_lane,ECO and GDS,,,,,267,,"branch buffers resized (20); detailed routing stopped on DRT-1231 at a scan-enable pin beside a resized buffer, and the restart left 267 violations; not kept"
+lane-eco-5,2026-12-27,0f6b8f4,qev_lane,ECO and GDS,36.5,0,7.3,,0,7760,"nets of cells abutting resized ones routed again: router clean; 2,920 hold buffers (5,526 in lane-eco-3); utilization 52.2%; SRAM lead 22.4 to 26.5 ps flat at SS; sign-off hold at SS -2.5 ps (branch buffers sized after the repair); not kept"
+lane-eco-6,2026-12-27,ccac0cb,qev_lane,ECO and GDS,36.0,0,7.1,,0,,"ccac0cb without its BUFx4 floor: branch buffers sized before the repair; sign-off hold at SS -2.0 ps on dsp_in_index[6] into dsp_out_index_reg[6], clocked by a BUFx3 with a 145 ps edge; not kept"
+lane-eco-7,2026-12-27,ccac0cb,qev_lane,ECO and GDS,37.5,0,7.0,,0,7760,"group buffers BUFx4 or stronger; router clean; 2,919 hold buffers; SRAM lead 22.4 to 26.5 ps and skew 71.4 ps flat at SS"
