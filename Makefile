@@ -146,7 +146,7 @@ limit_top_layer = $(shell $(PYTHON) -c "import tomllib; print(tomllib.load(open(
 
 check-floorplan-%: $(BUILD)/%/$$(CHECK_STAGE_$$*).odb scripts/check_floorplan.tcl
 	CHECK_DB=$< LEVEL=$* MACRO_HALO=$(MACRO_HALO_$*) UTILIZATION=$(UTILIZATION_$*) CHANNEL=$(CHANNEL_$*) \
-	UTILIZATION_BELOW=$(UTILIZATION_BELOW_$*) UTILIZATION_ABOVE=$(UTILIZATION_ABOVE_$*) \
+	UTILIZATION_BELOW=$(or $(PLACED_UTILIZATION_BELOW_$*),$(UTILIZATION_BELOW_$*)) UTILIZATION_ABOVE=$(UTILIZATION_ABOVE_$*) \
 	MAX_LAYER=$(MAX_LAYER_$*) LIMIT_TOP_LAYER=$(call limit_top_layer,$*) \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt | grep -E "^(PASS|FAIL)"
 	! grep -q "^FAIL" $(BUILD)/$*/reports/check_floorplan.txt

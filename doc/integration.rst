@@ -15,9 +15,11 @@ specified in "QEV Cluster Interface" and are not repeated here.
 
 Every figure below names the run it was measured on. The hand-off described
 here was written from the final databases of runs lane-eco-3 and
-cluster-eco-7. When the design is rebuilt, ``make handoff`` writes the same
-files from the new final databases and names the new run in each manifest,
-and the figures marked with a run are then read again on that run.
+cluster-eco-7. The design has since been rebuilt with a 149.85 um lane
+(run lane-eco-7) and a 429.57 x 342.90 um cluster (runs cluster-place-8
+onward), whose bumps Section 5.1 gives; the rebuilt top is not yet signed off, so the other figures
+stay those of the named runs until ``make handoff`` is run on it and they
+are read again.
 
 1. Outline and Pins
 ===================
@@ -185,24 +187,24 @@ straight to their domains.
 5.1 Bumps
 ---------
 
-Each rail has 48 bumps at a 50 um pitch in both directions, on that rail's
-M9 straps. The straps run north to south, 1.8 um wide, one of each rail
-every 10 um. Bump pads are 16 um across. The positions in the table below
-are pad centres from the die origin. They are the feed points of the
-sign-off IR-drop run of cluster-eco-7, as ``scripts/bump_sources.py`` writes
-them.
+VDD has 48 bumps and VSS 56, at a 50 um pitch in both directions, on that
+rail's M9 straps. The straps run north to south, 1.8 um wide, one of each
+rail every 10 um. Bump pads are 16 um across. The positions in the table
+below are pad centres from the die origin, for the 429.57 x 342.90 um
+cluster of run cluster-place-8, as ``scripts/bump_sources.py`` writes them
+into the sign-off configuration.
 
 ======  =========================================  ==========================================
 Rail    x (um)                                     y (um)
 ======  =========================================  ==========================================
-VDD     38.58 + 50 i, i = 0 to 7                   31.5 + 50 j, j = 0 to 5
-VSS     33.58 + 50 i, i = 0 to 7                   56.5 + 50 j, j = 0 to 5
+VDD     48.58 + 50 i, i = 0 to 7                   36.0 + 50 j, j = 0 to 5
+VSS     43.58 + 50 i, i = 0 to 7                   11.0 + 50 j, j = 0 to 6
 ======  =========================================  ==========================================
 
 The two arrays are offset by 5 um in x and 25 um in y, so the pads of the
 two rails are 25.5 um apart centre to centre. The sign-off draws each lane's
-current at its centre, and the VSS bumps lie within 7.5 um of every lane
-centre in x and 4.2 um in y.
+current at its centre, and the VSS bumps lie within 8.2 um of every lane
+centre in x and 5.7 um in y.
 
 5.2 Rail currents
 -----------------
@@ -424,16 +426,16 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-Both levels end in SIGNOFF PASS from the sign-off command on runs lane-eco-3
-and cluster-eco-7. The items below remain open at hand-off.
+The runs lane-eco-3 and cluster-eco-7, from which this hand-off was written,
+ended in SIGNOFF PASS. The items below remain open.
 
+* The rebuilt top (runs cluster-place-8 onward) is not yet signed off, and
+  its hand-off files are not yet written.
 * The SRAM clock lead over the wrapper registers, read flat with the routed
-  parasitics, is -15.4 to 14.4 ps in the lanes and -11.1 to 14.5 ps at the
-  top against 20 to 30 ps (runs lane-eco-3 and cluster-eco-7). Hold at the
-  SRAM inputs passes at FF in every mode.
-* The cluster is 422.87 x 336.69 um against the planned 360 x 295 um,
-  because the lane is 146.61 um square, and the lane's utilization is 57.5%
-  against 54%.
+  parasitics, was -15.4 to 14.4 ps in the lanes and -11.1 to 14.5 ps at the
+  top of runs lane-eco-3 and cluster-eco-7. The rebuilt lane reads 22.4 to
+  26.5 ps (run lane-eco-7), within 20 to 30 ps; the rebuilt top is not yet
+  read. Hold at the SRAM inputs passed at FF in every mode on both.
 * The SRAM timing and power rest on the kit's typical-only abstracts, so
   every figure that includes them is an estimate.
 * The IDCODE is 0x1051E001. Its manufacturer field (bits 11:1) is a

@@ -643,24 +643,14 @@ Port budgets count from the mean clock arrival at the registers of the
 port's clock, so the insertion cancels out of them. The maximum input and
 output delays are the specification's budgets (the lane's are 600 ps each
 way, half the period less the uncertainty, which also covers a 12 um
-channel). The minimum delays are set by what the far side gives, as the
-table below derives.
-
-==============================  ==========  ===========================================================
-Item                            Value       Derivation
-==============================  ==========  ===========================================================
-Minimum input delay, data       25 ps       every data input is driven by a register, whose clock-to-QN
-                                            at FF is at least 25 ps (SDFHx1 without load); no wire counted
-Minimum output delay, data      0 ps        the receiving register is clocked no later than the mean and
-                                            its hold time is below the 10 ps uncertainty
-Minimum delays, scan and TAP    0 ps        the tester's timing, 8 ns budgets
-==============================  ==========  ===========================================================
-
-The lane's data inputs are driven by the top's dispatch registers and by
-the west lane's output registers, whose words cross the lane on a long wire
-(about 250 ps at SS), so the 25 ps minimum is set by the top. The top's own
-flat hold timing in every mode at FF confirms the figure on the final
-layouts.
+channel). The minimum input and output delays are 0 ps at both levels, as the
+sign-off limits of the ports require (an input's minimum at most 0 ps). The
+far side gives more: every data input is driven by a register whose
+clock-to-QN at FF is at least 25 ps (SDFHx1 without load), and the lane's
+inputs from the west lane arrive over a long wire (about 250 ps at SS). Hold
+at the input registers is therefore repaired against 0 ps, and the
+registers behind the data inputs are clocked on branches of their own
+ahead of the mean, so that the repair needs few buffers there.
 
 10. Sizes and Margins
 =====================

@@ -189,11 +189,40 @@ proc choose_branch {buffer sink_pins candidates masters target} {
     return [list $input_net $master $arrival]
 }
 
-# Sizes for a buffer that drives a group of registers: below BUFx4 the clock edge at 16 flops
-# slowed to 145 ps and their hold time rose to 20 ps (-2.0 ps at sign-off, run lane-eco-6).
+# Sizes for a buffer that drives a group of registers: with a BUFx3 the clock edge at 16 flops
+# slowed to 145 ps and their hold time rose to 20 ps (-2.0 ps at sign-off, run lane-eco-6), and a
+# BUFx4 still gave 143 ps against the 60 ps of clock slew that sign-off allows (run lane-eco-7), so
+# groups take BUFx12f or BUFx16f.
 proc group_masters {} {
     global tap_masters
-    return [lrange $tap_masters 2 end]
+    return [lrange $tap_masters 7 end]
+}
+
+# A buffer set down at a macro's clock pin is moved the shortest way out of the macro's halo,
+# where the cell rows have no straps: the lead buffer of u_ram3 sat 1.9 um inside it and was the
+# worst point of the lane's VSS drop, 0.618% against 0.6% (run lane-eco-7).
+proc clear_of_macros {inst} {
+    set block [ord::get_db_block]
+    set halo  [expr {round([env_or MACRO_HALO 0] * [$block getDbUnitsPerMicron])}]
+    set box   [$inst getBBox]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set keep [$macro getBBox]
+        set x0 [expr {[$keep xMin] - $halo}]
+        set y0 [expr {[$keep yMin] - $halo}]
+        set x1 [expr {[$keep xMax] + $halo}]
+        set y1 [expr {[$keep yMax] + $halo}]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set moves [list [list [expr {[$box xMax] - $x0}] [expr {$x0 - [$box xMax]}] 0] \
+                        [list [expr {$x1 - [$box xMin]}] [expr {$x1 - [$box xMin]}] 0] \
+                        [list [expr {[$box yMax] - $y0}] 0 [expr {$y0 - [$box yMax]}]] \
+                        [list [expr {$y1 - [$box yMin]}] 0 [expr {$y1 - [$box yMin]}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance dx dy
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        $inst setPlacementStatus PLACED
+        set box [$inst getBBox]
+    }
 }
 
 proc new_branch_buffer {name x y} {
@@ -270,6 +299,7 @@ proc build_sram_leads {sram_clocks lead} {
         }
 
         set buffer [new_branch_buffer clock_lead_$index $macro_x $macro_y]
+        clear_of_macros $buffer
         $macro_pin connect [[$buffer findITerm Y] getNet]
         lassign [choose_branch $buffer [list [$inst getName]/clk] $candidates $tap_masters $target] \
             input_net master arrival
@@ -374,6 +404,7 @@ proc size_branches {lead offset} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[regexp {^clock_lead_\d+$} $name]} {
+            clear_of_macros $inst
             set sinks {}
             foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
                 if {[$iterm isInputSignal]} {

@@ -187,7 +187,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict exists $movable $name]} continue
     lassign [dict get $before $name] master location status
-    if {$master ne [[$inst getMaster] getName]} continue
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -77,8 +77,13 @@ hold buffers.
   in place of 15 and 30 ps. Sign-off read the lane of run lane-eco-3 2.5 ps
   worse than the ECO's own extraction.
 - Minimum input delays of 25 ps on the data inputs of both levels (the
-  least clock-to-QN of an SDFHx1 at FF), derived in the specification,
-  Section 9.1.
+  least clock-to-QN of an SDFHx1 at FF). Runs lane-place-5 to lane-eco-7 and
+  the top's rebuild were built with them, but the sign-off limits of the
+  ports hold every input's minimum at 0 ps or below (``signoff run --early``
+  in CI: ``[0.025, 0.6] ns as written at SS (min at most 0, max at least
+  0.6)`` on 555 lane inputs, and likewise on the top's column, AHB-Lite and
+  ``res_ready`` inputs), so the constraints are back at 0 ps and the hold at
+  the input registers is repaired against 0 ps again (run lane-eco-8).
 - ``flow/clock_taps.tcl``: every SRAM clock pin and every group of up to 16
   input-port registers gets a buffer of its own, fed from the tree net and
   sized to bring it to its target (SRAM 25 ps ahead of its wrapper's
@@ -162,3 +167,51 @@ branches, the ECO could bring only three within 2 ps of their target; the
 others sit 17 ps late to 21 ps early, since the sizes cover about 40 ps
 from one tap. Skew within the lane rose from 47.5 to 71.3 ps (limit 80),
 its latest register being ``u_link.west_data[166]``.
+
+4. Top, runs cluster-place-8 to cluster-eco-8
+=============================================
+
+The top was rebuilt from synthesis on the lane views of run lane-eco-5
+(429.57 x 342.90 um, 147,300 um2 against the goal of at most 148,000 um2,
+channels 10.85 and 11.43 um). Its bump feed points were chosen again from
+the lane centres: VSS columns 43.58 um past each 50 um, within 8.2 um of
+every centre in x and 5.7 um in y. The hold buffers of its stages are
+listed in the table below.
+
+==========================================  ====================  ==================
+Stage                                       cluster-cts-6, eco-7  this rebuild
+==========================================  ====================  ==================
+tree stage, flow constraints                3,934                 1,980
+tree stage, scan capture and scan shift     6,383                 960 and 48
+ECO, functional pass                        2,569 (the rest)      65
+ECO, test-mode pass                         150                   50 and 16
+total                                       13,036                3,119
+==========================================  ====================  ==================
+
+In scan capture the fabric tree took 24 delay buffers (mean 255.3 to
+607.1 ps) and the TAP's registers 18 (332.5 to 604.5 ps), against the core
+tree's 613.2 ps; capture hold before its repair rose from -410.6 to
+-160.5 ps at SS. The chain segments were reordered as in the lane (leaf
+changes 1,653 to 331, hop wiring 11,752 to 11,187 um). The col_data
+registers' branches came within -10 to +2 ps of the core tree's mean. After
+routing (0 violations after the fourth iteration) and the functional ECO
+pass, setup was +15.8 ps at SS and hold +5.8 ps at FF on the flow's
+extraction, and the ECO estimated the four SRAM leads at 17.4 to 27.2 ps
+(``u_stage.u_ram_lo`` at 17.4 ps with its strongest buffer).
+
+This rebuild used the 25 ps minimum input delays that sign-off's port
+limits refuse, and the lane views of run lane-eco-5, so it was stopped after
+the ECO's test-mode pass and is not the top of record. Its ECO check pass,
+GDS, whole sign-off run and own checks were not run; the next rebuild of
+the top starts from its floorplan on the lane of run lane-eco-8.
+
+5. Not run, or left open
+========================
+
+- The top on the committed constraints and the final lane: not built.
+- The hand-off views, the exit simulations and the flat timing of the
+  hierarchy were not run on either rebuilt level.
+- The scan shift simulation of the rebuilt lane was started on run
+  lane-eco-6 and stopped, not finished.
+- Content-based rebuild (a stage redone only when the content of its inputs
+  changes) is not written; make still compares dates.

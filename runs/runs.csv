@@ -64,3 +64,8 @@ lane-eco-4,2026-12-27,99a4e0a,qev_lane,ECO and GDS,,,,,267,,"branch buffers resi
 lane-eco-5,2026-12-27,0f6b8f4,qev_lane,ECO and GDS,36.5,0,7.3,,0,7760,"nets of cells abutting resized ones routed again: router clean; 2,920 hold buffers (5,526 in lane-eco-3); utilization 52.2%; SRAM lead 22.4 to 26.5 ps flat at SS; sign-off hold at SS -2.5 ps (branch buffers sized after the repair); not kept"
 lane-eco-6,2026-12-27,ccac0cb,qev_lane,ECO and GDS,36.0,0,7.1,,0,,"ccac0cb without its BUFx4 floor: branch buffers sized before the repair; sign-off hold at SS -2.0 ps on dsp_in_index[6] into dsp_out_index_reg[6], clocked by a BUFx3 with a 145 ps edge; not kept"
 lane-eco-7,2026-12-27,ccac0cb,qev_lane,ECO and GDS,37.5,0,7.0,,0,7760,"group buffers BUFx4 or stronger; router clean; 2,919 hold buffers; SRAM lead 22.4 to 26.5 ps and skew 71.4 ps flat at SS"
+cluster-place-8,2026-12-27,99a4e0a,qev_cluster,detailed placement,,,,,,,"lane views of lane-eco-5 (149.85 um); die 429.57 x 342.90 um, channels 10.85 and 11.43 um; 25 ps minimum input delays, which sign-off's port limits do not allow"
+cluster-cts-7,2026-12-27,99a4e0a,qev_cluster,clock tree,4.6,0,9.5,,,,"chains reordered by leaf (1,653 -> 331 changes); 1,980 hold buffers in the flow's constraints; fabric and TAP trees delayed by 24 and 18 buffers in scan capture (means 607.1 and 604.5 ps against 613.2 ps), then 1,008 in the scan modes (3,934 and 6,383 in cluster-cts-6); SRAM leads 16.9 to 26.2 ps"
+cluster-grt-7,2026-12-27,99a4e0a,qev_cluster,global route,2.2,0,14.4,0,,,
+cluster-route-7,2026-12-27,99a4e0a,qev_cluster,detailed route,18.6,0,-6.8,0,0,,"0 violations after the fourth iteration"
+cluster-eco-8,2026-12-27,ccac0cb,qev_cluster,ECO,15.8,0,5.8,,0,,"lane views of lane-eco-6; 65 hold buffers; SRAM lead buffers sized to 17.4 to 27.2 ps on the routed parasitics; test-mode pass 66 hold buffers (scan capture 50, scan shift 16); stopped there, since its constraints were not the committed ones"

@@ -2,9 +2,7 @@
 # ports_func.sdc : qev_cluster port budgets, resets and crossings
 # ============================================================================
 
-# Port budgets count from the mean clock arrival at the registers of each clock. The chip drives
-# every data input from a register, so the minimum input delay is a register's least
-# clock-to-output at FF (SDFHx1 without load, 25 ps).
+# Port budgets count from the mean clock arrival at the registers of each clock.
 source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
@@ -12,13 +10,13 @@ set test   [at_mean_arrival tck]
 
 # Column input
 set_input_delay  {*}$core -max 530 [get_ports {col_valid col_data* col_last}]
-set_input_delay  {*}$core -min 25  [get_ports {col_valid col_data* col_last}]
+set_input_delay  {*}$core -min 0   [get_ports {col_valid col_data* col_last}]
 set_output_delay {*}$core -max 530 [get_ports col_ready]
 set_output_delay {*}$core -min 0   [get_ports col_ready]
 
 # Result output
 set_input_delay  {*}$core -max 470 [get_ports res_ready]
-set_input_delay  {*}$core -min 25  [get_ports res_ready]
+set_input_delay  {*}$core -min 0   [get_ports res_ready]
 set_output_delay {*}$core -max 470 [get_ports {res_valid res_data* res_last}]
 set_output_delay {*}$core -min 0   [get_ports {res_valid res_data* res_last}]
 
@@ -26,7 +24,7 @@ set_output_delay {*}$core -min 0   [get_ports {res_valid res_data* res_last}]
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 set_input_delay  {*}$fabric -max 1000 $ahb_inputs
-set_input_delay  {*}$fabric -min 25   $ahb_inputs
+set_input_delay  {*}$fabric -min 0    $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 

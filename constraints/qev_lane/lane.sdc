@@ -30,11 +30,8 @@ set data_inputs [get_ports {rst_n lane_id* dsp_in_* res_in_valid res_in_lane* re
                             bist_checker bist_cmp}]
 set data_outputs [get_ports {dsp_out_* res_in_ready res_out_valid res_out_lane* res_out_point* res_out_data*
                              mul_done bist_fail*}]
-# Every data input is driven by a register, in the top or in the lane to the west, whose
-# clock-to-QN at FF is at least 25 ps (SDFHx1 without load); the minimum counts that alone.
-set port_min_input 25
-set_input_delay  {*}$outside -max $port_budget    $data_inputs
-set_input_delay  {*}$outside -min $port_min_input $data_inputs
+set_input_delay  {*}$outside -max $port_budget $data_inputs
+set_input_delay  {*}$outside -min 0            $data_inputs
 set_output_delay {*}$outside -max $port_budget $data_outputs
 set_output_delay {*}$outside -min 0            $data_outputs
 

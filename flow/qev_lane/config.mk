@@ -16,6 +16,9 @@ CELL_GROWTH_qev_lane     := 1.17
 MACRO_HALO_qev_lane      := 2.16
 CHECK_STAGE_qev_lane     := 5_detail_place
 UTILIZATION_BELOW_qev_lane := 4
+# The placed lane reads 5 points below the final one, which the tree and the repair fill (47.2% at
+# placement, 52.2% final, runs lane-place-5 and lane-eco-7); the final lane is held to 50 to 55%.
+PLACED_UTILIZATION_BELOW_qev_lane := 8
 UTILIZATION_ABOVE_qev_lane := 1
 PLACE_HOOK_qev_lane       :=
 CTS_ARGS_qev_lane         :=
