@@ -137,25 +137,40 @@ A BUFx3 drove 16 registers with a 145 ps edge, which raised their hold time
 to 20 ps. Run lane-eco-7 sizes a group's buffer from BUFx4 up; seven groups
 that the tree stage had given a BUFx2 now sit 23 to 29 ps ahead of the mean.
 
+Sign-off of run lane-eco-7 then failed four checks: ``sdc`` (the 25 ps
+minimum input delays, see Section 2), ``clocks`` (142.97 ps of clock slew at
+TT at ``dsp_out_lane_reg[0]/CLK``, 20 pins over 60 ps, behind a BUFx4 group
+buffer), ``ir`` (VSS 0.618% against 0.6% at ``clock_lead_3``, a lead buffer
+legalized 1.9 um inside the macro halo of ``u_ram3``, where the rows have no
+straps) and ``record``. Run lane-eco-8 takes the committed 0 ps constraints,
+gives every group buffer BUFx12f or BUFx16f and moves each lead buffer the
+shortest way out of its macro's halo. Its hold repair added the input-port
+buffers back (2,986 in all); the groups now sit up to about 35 ps ahead of
+the mean, and the skew over the lane's registers rose to 83.3 ps against
+80 ps, an open item.
+
 The figures before and after are listed in the table below.
 
-==========================================  =====================  =====================
-Figure                                      lane-eco-3             lane-eco-5
-==========================================  =====================  =====================
-Die                                         146.61 um square       149.85 um square
-Hold buffers after the tree                 4,910                  1,618
-Hold buffers, final                         5,526                  2,920
-Standard-cell area, project definition      8,009.7 um2            7,760.2 um2
-Utilization, project definition             57.5%                  52.2%
-Setup at SS / hold at FF, ECO extraction    +57.5 / +7.5 ps        +36.5 / +7.3 ps
-SRAM clock lead, flat at SS                 -15.4 to 14.4 ps       22.4 to 26.5 ps
-Skew within the lane, flat at SS            47.5 ps                71.3 ps
-SLVT share of cells                         4.0%                   4.1%
-==========================================  =====================  =====================
+==========================================  ==================  ==================  ==================
+Figure                                      lane-eco-3          lane-eco-5          lane-eco-8
+==========================================  ==================  ==================  ==================
+Die                                         146.61 um square    149.85 um square    149.85 um square
+Minimum input delay                         0 ps                25 ps               0 ps
+Hold buffers after the tree                 4,910               1,618               1,618
+Hold buffers, final                         5,526               2,920               2,986
+Standard-cell area, project definition      8,009.7 um2         7,760.2 um2         7,768.8 um2
+Utilization, project definition             57.5%               52.2%               52.2%
+Setup at SS / hold at FF, ECO extraction    +57.5 / +7.5 ps     +36.5 / +7.3 ps     +35.7 / +5.6 ps
+SRAM clock lead, flat at SS                 -15.4 to 14.4 ps    22.4 to 26.5 ps     22.6 to 26.4 ps
+Skew within the lane, flat at SS            47.5 ps             71.3 ps             83.3 ps
+SLVT share of cells                         4.0%                4.1%                4.1%
+==========================================  ==================  ==================  ==================
 
-The lane's own checks on run lane-eco-5 pass: utilization 52.2% (band 50
-to 55%), routing layers M1 to M6, SLVT 4.1%, the chain check (chains of
-1,016 and 1,017 flops, a lockup latch at each end) and the scan-input proof.
+The lane's own checks on run lane-eco-8 pass but one: utilization 52.2%
+(band 50 to 55%), routing layers M1 to M6, SLVT 4.1%, the chain check
+(chains of 1,016 and 1,017 flops, a lockup latch at each end), the
+scan-input proof and the SRAM lead pass; the skew within the lane (83.3 ps
+against 80 ps) fails.
 The SRAM clock lead was read with ``scripts/clock_insertion.tcl`` on the
 lane alone (func, SS).
 
@@ -165,8 +180,11 @@ and inverters only, so the result-input registers behind one gate
 the mean at FF, and 256 hold buffers remain on ``res_in_data``. Of the 18
 branches, the ECO could bring only three within 2 ps of their target; the
 others sit 17 ps late to 21 ps early, since the sizes cover about 40 ps
-from one tap. Skew within the lane rose from 47.5 to 71.3 ps (limit 80),
-its latest register being ``u_link.west_data[166]``.
+from one tap. Skew within the lane rose from 47.5 to 71.3 ps and then, with the group
+buffers at BUFx12f, to 83.3 ps (limit 80), its latest register being
+``u_link.west_data[166]``. The tree stage chose each group's tap for a size
+that the ECO may not keep, so its next version should choose among the
+sizes that the ECO allows.
 
 4. Top, runs cluster-place-8 to cluster-eco-8
 =============================================

@@ -68,4 +68,5 @@ cluster-place-8,2026-12-27,99a4e0a,qev_cluster,detailed placement,,,,,,,"lane vi
 cluster-cts-7,2026-12-27,99a4e0a,qev_cluster,clock tree,4.6,0,9.5,,,,"chains reordered by leaf (1,653 -> 331 changes); 1,980 hold buffers in the flow's constraints; fabric and TAP trees delayed by 24 and 18 buffers in scan capture (means 607.1 and 604.5 ps against 613.2 ps), then 1,008 in the scan modes (3,934 and 6,383 in cluster-cts-6); SRAM leads 16.9 to 26.2 ps"
 cluster-grt-7,2026-12-27,99a4e0a,qev_cluster,global route,2.2,0,14.4,0,,,
 cluster-route-7,2026-12-27,99a4e0a,qev_cluster,detailed route,18.6,0,-6.8,0,0,,"0 violations after the fourth iteration"
-cluster-eco-8,2026-12-27,ccac0cb,qev_cluster,ECO,15.8,0,5.8,,0,,"lane views of lane-eco-6; 65 hold buffers; SRAM lead buffers sized to 17.4 to 27.2 ps on the routed parasitics; test-mode pass 66 hold buffers (scan capture 50, scan shift 16); stopped there, since its constraints were not the committed ones"
+cluster-eco-8,2026-12-27,ccac0cb,qev_cluster,ECO,15.8,0,5.8,,0,,"lane views of lane-eco-6; 65 hold buffers; SRAM lead buffers sized to 17.4 to 27.2 ps on the routed parasitics; test-mode pass 66 hold buffers (scan capture 50, scan shift 16), stopped while routing them, since its constraints were not the committed ones"
+lane-eco-8,2026-12-27,181945d,qev_lane,ECO and GDS,35.7,0,5.6,,0,7769,"committed 0 ps minimum input delays; group buffers BUFx12f or stronger; SRAM lead buffers out of the macro halos; router clean; 2,986 hold buffers; utilization 52.2%; SRAM lead 22.6 to 26.4 ps and skew 83.3 ps (over 80) flat at SS"
