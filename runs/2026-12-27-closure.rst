@@ -229,7 +229,13 @@ the top starts from its floorplan on the lane of run lane-eco-8.
 - The top on the committed constraints and the final lane: not built.
 - The hand-off views, the exit simulations and the flat timing of the
   hierarchy were not run on either rebuilt level.
-- The scan shift simulation of the rebuilt lane was started on run
-  lane-eco-6 and stopped, not finished.
+- The scan shift simulation passes on the final lane (run lane-eco-8: 8
+  chains, 8,648 bits compared).
+- The whole sign-off run of run lane-eco-8 was stopped after 19 checks, 18
+  passing; ``slack`` failed on hold at FF, -5.4 ps on 56 input-port paths
+  (``dsp_in_data[236]`` into ``dsp_out_data_reg[236]``) that the ECO's
+  extraction read at +5.6 ps or better. The cause is not yet read; one
+  candidate is that the ECO's constraints take the mean arrival before it
+  resizes the port registers' branch buffers.
 - Content-based rebuild (a stage redone only when the content of its inputs
   changes) is not written; make still compares dates.

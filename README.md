@@ -13,41 +13,50 @@ cluster has 20 SRAM macros.
 
 ![Final lane](runs/img/qev_lane_final.png)
 
-The picture shows the final lane (`qev_lane`, run lane-eco-3, see `runs/`):
+The picture shows the final lane (`qev_lane`, run lane-eco-8, see `runs/`):
 the four column-buffer macros upright in the corners, the west pair mirrored
 so that each pair's pins face across the lane, the dispatch and result pins
 on the west and east edges and the clock pin at the middle of the south edge.
 
-![Final top](runs/img/qev_cluster_final.png)
+![Top](runs/img/qev_cluster_final.png)
 
-The second picture is the final top (`qev_cluster`, run cluster-eco-7): the
-four lanes in a 2 x 2 array, the staging and constant SRAMs in the west
-strip, the result SRAM in the east strip, and the AHB-Lite slave, MBIST,
-TAP and clock entry in the south strip.
+The second picture is the top (`qev_cluster`) of run cluster-eco-7, on the
+earlier 146.61 um lane: the four lanes in a 2 x 2 array, the staging and
+constant SRAMs in the west strip, the result SRAM in the east strip, and the
+AHB-Lite slave, MBIST, TAP and clock entry in the south strip.
 
 ## Status
 
-The lane was last built from an empty build folder in runs lane-place-4
-to lane-eco-3 (`runs/2026-12-26-rebuild.rst`). The top was last built from
-its floorplan in runs cluster-place-7 to cluster-eco-5 (commit b119d07), and
-its ECO stage again in run cluster-eco-7 (commit 266c947, which changes no
-earlier stage); `runs/2026-12-26-top-closure.rst` records both, and
-`runs/runs.csv` gives each run's commit.
+Both levels were rebuilt from an empty build folder to take the hold repair
+back to its causes, size the lane from its measured cell growth and meet
+the SRAM clock lead (`runs/2026-12-27-closure.rst`): shift hops reordered by
+clock leaf after the tree, 10 ps hold margins, 25 ps minimum input delays,
+own clock branches for the SRAMs and the input-port registers sized again on
+the routed parasitics, and at the top the fabric and TAP trees delayed to
+the core tree in the scan modes.
 
-The lane is **signed off**: the whole `signoff run` on the final lane of
-run lane-eco-3 (scripts of commit 2b83753) ends in SIGNOFF PASS with 28
-checks passing, recorded in `runs/signoff.csv`.
+The lane of run lane-eco-8 (commit 181945d) is 149.85 um square, 52.2%
+utilized by the project definition, with 2,986 hold buffers (5,526 in run
+lane-eco-3) and the SRAM clock lead at 22.6 to 26.4 ps. Its stages up to the routing
+were built with minimum input delays of 25 ps, which sign-off's port limits
+refuse, so the committed constraints are back at 0 ps and the ECO of run
+lane-eco-8 repaired hold against them; a rebuild from the committed files
+redoes those stages with 0 ps.
 
-The top is **signed off**: the whole `signoff run` on the final top of run
-cluster-eco-7 (scripts of commit 266c947, with the lane of run lane-eco-3)
-ends in SIGNOFF PASS with 29 checks passing, recorded in
-`runs/signoff.csv`: setup +42.5 ps at SS, hold +19.1 ps at FF in every
-mode, no router violation, DRC and LVS clean, static IR drop 1.37% on VDD
-and 1.54% on VSS against the top's 1.8% share, 213.0 mW. Both levels are
-therefore signed off by the `signoff` command.
+The top is **not signed off** at this commit. Its rebuild on the new lane
+(429.57 x 342.90 um, runs cluster-place-8 to cluster-eco-8) used the refused
+25 ps too, and was stopped in its ECO; its tree stage needed 2,988 hold
+buffers in all modes against 10,317 in run cluster-cts-6. The SIGNOFF PASS
+of run cluster-eco-7 belongs to the earlier outline and lane and no longer
+describes the design.
 
-What the project's own checks still find open is listed below; none of it is
-among the checks of the `signoff` command.
+The lane is **not signed off** at this commit either. A whole `signoff run`
+on run lane-eco-8 was stopped after 19 of its checks: 18 passed (among them
+lvs, routing, electrical, gatesim, equiv, crossings, power and bench), and
+`slack` failed on hold at FF, -5.4 ps on 56 input-port paths such as
+`dsp_in_data[236]` into `dsp_out_data_reg[236]`, which the ECO's own
+extraction read at +5.6 ps or better. The lane of run lane-eco-3, signed off
+before, belongs to the earlier outline.
 
 Closed, with its check passing in CI:
 
@@ -56,7 +65,8 @@ Closed, with its check passing in CI:
   model and the RTL
 - the RTL of both levels, hand-written, with `WORD_BITS` = 32
 - the lane and cluster benches, with both throughput goals met, the mutant
-  bars and the coverage bar of both levels
+  bars and the coverage bar of both levels (survivors and their tests in
+  `runs/2026-12-27-benches.rst`)
 - the four-state reset simulation
 - the constraints of all four modes at both levels, held to the locked
   limits by `signoff run --early`
@@ -66,88 +76,54 @@ Closed, with its check passing in CI:
   balance and lockups, the scan-input proof behind the flow's and the
   functional modes' one timing exception, the TAP sequence files
 
-Signed off and checked outside CI on the final lane (run lane-eco-3):
+Checked outside CI on the final lane (run lane-eco-8): the layout figures
+(utilization 52.2%, SLVT 4.1% of cells, routing layers M1 to M6), the chain
+check (8 chains of 1,016 and 1,017 flops, a lockup latch at each end), the
+scan shift simulation of all eight chains (8,648 bits compared), the
+scan-input proof, and the clock read flat at SS with the routed parasitics
+(insertion 267.3 ps from the lane pin, SRAM lead 22.6 to 26.4 ps against 20
+to 30 ps). The skew within the lane reads 83.3 ps against 80 ps and is open:
+the port-register groups, whose buffers the ECO had to make BUFx12f for
+sign-off's clock slew, now sit up to about 35 ps ahead of the mean, while
+the result-input registers behind a gate, which got no branch, sit 45 ps
+after it (`runs/2026-12-27-closure.rst`).
 
-- the lane's whole `signoff run`: SIGNOFF PASS (setup +53.1 ps at SS, hold
-  +7.5 ps at FF, no router violation, DRC and LVS clean, 45.5 mW)
-- the scan-input proof, the chain check (8 chains of 1,016 and 1,017 flops,
-  a lockup latch at each end) and the scan shift simulation of all eight
-  chains on the final netlist
-- the SLVT share (4.0% of cells) and the routing layers (M1 to M6)
-
-Signed off and checked outside CI on the final top (run cluster-eco-7):
-
-- the top's whole `signoff run`: SIGNOFF PASS (figures above)
-
-- the top's own clock trunk from the south-west clock pin to the four lane
-  pins and seven region taps, with no clock gate ahead of the lanes; tck
-  reaches the core multiplexer by its own repeaters and a copy of its
-  select gate beside it, the TAP's registers on a tree of their own
-- hold in scan shift and scan capture, repaired after the tree
-  (`flow/hold_test.tcl`) and again on the routed layout (second ECO pass)
-- the chain check (8 chains of 4,621 to 4,626 flops through the top segments
-  and chain k of each lane, 40 boundary crossings and 2 clock-tree changes,
-  each with a lockup latch) and the scan shift simulation of all eight
-  chains on the final netlists of both levels
-- flat timing of both levels' final netlists and parasitics in every mode
-  at SS and FF (setup +34.3 ps at SS, hold +7.5 ps at FF; each lane timed flat
-  inside the top)
-- clock insertion and skew, flat, read on the rising edge of the clock at
-  every sink: insertion 508.8 ps from the cluster clock pin in the
-  functional modes and 561.2 ps from the tck pin in the scan modes at SS
-  (limit 595), skew 86.4 ps across the hierarchy (limit 100) and 47.5 ps
-  within each lane (limit 80); the 40 lockup latches, which open on the
-  falling edge, are shown apart
-- the MBIST and TAP exit simulations on the final netlists of both levels
-  (`make exit`): a full MBIST run of all 20 macros in 5,273 cycles with no
-  failing macro, a planted fault found in a lane macro and in a top macro,
-  IDCODE, BYPASS and scan-mode select (run cluster-eco-7)
-- the hand-off views of both levels (`make all`): GDS, LEF, Liberty at SS,
-  TT and FF, netlist, parasitics and the SDC of each mode (runs lane-eco-3
-  and cluster-eco-7)
-
-Open, each listed in `signoff/pending` with its figure:
-
-- the SRAM clock lead read flat with the routed parasitics, each SRAM
-  against its own wrapper's registers: -15.4 to 14.4 ps in the lanes and
-  -11.1 to 14.5 ps at the top at SS, against 20 to 30 ps (DR-14). The tree
-  stages set 24.3 to 26.2 and 21.4 to 25.8 ps on placement parasitics, and
-  routing moved the SRAM branches against the registers by up to 40 ps. A
-  post-route re-selection of the taps was tried and is not in the flow
-  (`runs/2026-12-26-top-closure.rst`, section 6). Hold at the SRAM inputs,
-  which the lead is for, passes at FF in every mode at both levels.
-- the lane's final utilization of 57.5% against 54%, and the top's outline:
-  the lane is larger than planned (about 48,000 cells against 26,000), so
-  the die is 422.87 x 336.69 um against 360 x 295 um (runs lane-eco-3 and
-  cluster-eco-7)
+Open, each listed in `signoff/pending` with its figure: the top's rebuild on
+the committed constraints and the final lane (its whole sign-off run, flat
+timing, insertion and skew, chains, scan shift, exit simulations and
+hand-off views on the new layout), the lane's scan shift simulation on its
+final netlist, and the release. The hand-off and exit targets of
+`make handoff` and `make exit` were run on the layouts of runs lane-eco-3
+and cluster-eco-7 (`doc/integration.rst`), not on the rebuilt ones. A stage
+is still rebuilt by file date, not by content.
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
+Figures of run cluster-eco-7 belong to the earlier top and lane.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per product, lane | at most 144 | 144 | lane bench `test=workload` |
 | Cycles per point, cluster | at most 1,200 | 942 | cluster bench `test=workload` |
-| Bench runs | all pass | lane and cluster, every run | `signoff run --only bench` in CI |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 16 of 20, cluster 29 of 30 and 18 of 20 | `signoff run --only mutants` in CI |
-| Line and branch coverage | 90% | lane 100% and 100%, cluster 99.3% and 99.0% | `signoff run --only coverage` in CI |
-| Lane cells | planned 26,000 (limit file 52,000 at synthesis) | 47,667 synthesized, 55,696 standard cells final | run lane-eco-3 |
-| Lane utilization, project definition | 54% | 57.5% final | figures script, run lane-eco-3 |
-| SLVT share | at most 28% | lane 4.0%, top 2.4% of cells | figures script, runs lane-eco-3 and cluster-eco-7 |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%); cluster 4,621 to 4,626 (0.11%) | chain check, runs lane-eco-3 and cluster-eco-7 |
-| Lane setup and hold slack, sign-off | 0 | +53.1 ps setup at SS, +7.5 ps hold at FF | run lane-eco-3 |
-| Lane router violations, DRC, LVS | 0 | 0, clean, clean | run lane-eco-3 |
-| Lane power at the sign-off workload | | 45.5 mW | run lane-eco-3 |
-| Top setup and hold slack, sign-off | 0 | setup +42.5 ps at SS, hold +19.1 ps at FF | run cluster-eco-7 |
-| Top router violations, DRC, LVS | 0 | 0, clean, clean | run cluster-eco-7 |
-| Top power at the sign-off workload | | 213.0 mW | run cluster-eco-7 |
-| Clock insertion from the cluster pin | at most 595 ps | 508.8 ps at SS in the functional modes; 561.2 ps from the tck pin in the scan modes; flat, rising edge | `make clock-insertion`, run cluster-eco-7 |
-| Skew across the hierarchy and within a lane | 100 ps, 80 ps | 86.4 ps and 47.5 ps at SS in every mode, flat, rising edge | `make clock-insertion`, run cluster-eco-7 |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | after the trees: lane 24.3 to 26.2 ps, top 21.4 to 25.8 ps; flat on the routed layouts: lanes -15.4 to 14.4 ps, top -11.1 to 14.5 ps (open) | runs lane-cts-4, cluster-cts-6, cluster-eco-7 |
-| Top channels | at most 12 um | 10.64 um between the lanes of a row, 11.79 um between the rows | figures script, run cluster-eco-7 |
-| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane 0.38% from its M6 pins (run lane-eco-3); top 1.37% VDD and 1.54% VSS from the bumps (run cluster-eco-7) | sign-off `ir` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists | `make exit-mbist`, run cluster-eco-7 |
-
+| Bench runs | all pass, 40 s together | lane and cluster, every run; cluster 21 to 26 s | `signoff run --only bench`, `runs/2026-12-27-benches.rst` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, cluster 30 of 30 and 18 of 20 | `signoff run --only mutants`, `runs/2026-12-27-benches.rst` |
+| Line and branch coverage | 90% | lane 100% and 100%, cluster 100% and 99.8% | `signoff run --only coverage` |
+| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | run lane-eco-8 |
+| Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-place-8 |
+| Lane utilization, project definition | 54% (50 to 55%) | 52.2% final | figures script, run lane-eco-8 |
+| Lane hold buffers | | 2,986 final (5,526 in run lane-eco-3) | run lane-eco-8 |
+| Top hold buffers after the tree | | 1,980 functional and 1,008 in the scan modes (3,934 and 6,383 in run cluster-cts-6), with the refused 25 ps minimum input delays | run cluster-cts-7 |
+| SLVT share | at most 28% | lane 4.1% (run lane-eco-8), top 2.4% (run cluster-eco-7) | figures script |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-8); cluster 4,621 to 4,626 (run cluster-eco-7) | chain check |
+| Lane setup and hold slack, sign-off | 0 | hold -5.4 ps at FF on 56 input-port paths (sign-off, stopped run); setup +35.7 ps at SS and hold +5.6 ps at FF on the ECO's extraction | run lane-eco-8 |
+| Top setup and hold slack, sign-off | 0 | setup +42.5 ps at SS, hold +19.1 ps at FF (run cluster-eco-7); not run on the rebuilt top | run cluster-eco-7 |
+| Clock insertion from the cluster pin | at most 595 ps | 508.8 ps from clk and 561.2 ps from tck at SS (run cluster-eco-7); not read on the rebuilt top | `make clock-insertion` |
+| Skew within a lane | 80 ps | 83.3 ps, over the limit (open) at SS, the lane alone (run lane-eco-8) | `scripts/clock_insertion.tcl` |
+| Skew across the hierarchy | 100 ps | 86.4 ps at SS (run cluster-eco-7); not read on the rebuilt top | `make clock-insertion` |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lane 22.6 to 26.4 ps flat at SS with routed parasitics (run lane-eco-8); top 17.4 to 27.2 ps estimated by the ECO of run cluster-eco-8, not read flat | `scripts/clock_insertion.tcl`, `flow/eco.tcl` |
+| Top channels | at most 12 um | 10.85 um between the lanes of a row, 11.43 um between the rows | floorplan of run cluster-place-8 |
+| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane not read on run lane-eco-8 (0.618% VSS on run lane-eco-7, since moved out of the macro halo; 0.38% on run lane-eco-3); top 1.37% VDD and 1.54% VSS (run cluster-eco-7) | sign-off `ir` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists of run cluster-eco-7 | `make exit-mbist` |
 
 `WORD_BITS` is 32. The lane synthesizes to about 48,000 cells, nearly twice
 the 26,000 of the estimate, because Yosys maps the 256-bit datapaths to small
@@ -212,7 +188,8 @@ and skew from the cluster clock pin, clock slew where the constraints limit
 it, the layout figures (SLVT share, utilization, channels, routing layers)
 and the MBIST and TAP exit simulations. `make` builds the hand-off views of
 both levels (GDS, LEF, Liberty per corner, netlist, parasitics and the SDC of
-each mode) under `build/LEVEL/handoff/`. Only SIGNOFF PASS from the
+each mode, chain definitions, pin orders, TAP sequences and a manifest)
+under `build/handoff/LEVEL/`. Only SIGNOFF PASS from the
 `signoff` command is sign-off.
 
 `make checks-bad` runs each measuring script of the final layouts (flat
