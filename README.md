@@ -91,8 +91,8 @@ after it (`runs/2026-12-27-closure.rst`).
 Open, each listed in `signoff/pending` with its figure: the top's rebuild on
 the committed constraints and the final lane (its whole sign-off run, flat
 timing, insertion and skew, chains, scan shift, exit simulations and
-hand-off views on the new layout), the lane's scan shift simulation on its
-final netlist, and the release. The hand-off and exit targets of
+hand-off views on the new layout), the lane's hold at FF on its input
+ports and its skew, and the release. The hand-off and exit targets of
 `make handoff` and `make exit` were run on the layouts of runs lane-eco-3
 and cluster-eco-7 (`doc/integration.rst`), not on the rebuilt ones. A stage
 is still rebuilt by file date, not by content.
