@@ -36,15 +36,17 @@ set_parasitic_estimates
 
 # The views are timed without a driver on the clock port, which the view would otherwise
 # count into every arc.
-set ::timing_views 1
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come first, so that the port budgets' reference register, chosen when the
+# constraints are read, is the one nearest the extracted tree's mean.
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
 } else {
     estimate_parasitics -placement
 }
+set ::timing_views 1
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {

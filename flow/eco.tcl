@@ -46,6 +46,13 @@ if {$pass eq "func"} {
 read_db $level_dir/$from.odb
 read_timing_views {slow fast}
 set_parasitic_estimates
+# The parasitics come before the constraints: the port budgets count from the register nearest
+# the mean clock arrival, chosen when the constraints are read. Read on the estimates, that
+# register arrived 13 ps after the mean of the extracted tree at FF, and the lane's input-port
+# hold read +5.6 ps here and -5.4 ps at sign-off (run lane-eco-8).
+foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/$from.spef
+}
 set ::clock_tree_built 1
 if {$pass eq "test"} {
     read_sdc [lindex $::env(TEST_HOLD_SDCS) 0]
@@ -53,9 +60,6 @@ if {$pass eq "test"} {
     read_flow_constraints
 }
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $level_dir/$from.spef
-}
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -313,9 +317,7 @@ connect_supplies
 write_db $level_dir/8_eco.odb
 
 # Extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/8_eco.spef
+extract_routed $level_dir/8_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $level_dir/8_eco.spef
 }

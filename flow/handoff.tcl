@@ -32,10 +32,7 @@ if {$step eq "layout"} {
     }
     write_verilog -remove_cells $physical_only $handoff/$level.v
 
-    # The kit has one set of RC rules, so every corner reads the same parasitics.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
+    extract_routed $spef
 }
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,6 @@
 source flow/settings.tcl
 read_db $level_dir/8_global_route.odb
 read_timing_views {slow fast}
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 
 # Lane obstructions back into the lane abstract
 if {[env_or BLOCK_OBS_LEFS ""] ne ""} {
@@ -28,13 +25,15 @@ connect_supplies
 write_db $level_dir/8_route.odb
 
 # Extraction
-# The kit has one set of RC rules, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/8_route.spef
+# The constraints are read on the extracted parasitics: the port budgets count from the register
+# nearest the mean clock arrival, chosen when they are read, as sign-off chooses it on its own.
+extract_routed $level_dir/8_route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $level_dir/8_route.spef
 }
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
 
 # Reports
 set report $level_dir/reports/8_route.txt

@@ -73,6 +73,33 @@ proc set_parasitic_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# Extraction of the routed layout
+# The technology LEF gives the cuts no resistance; sign-off sets the platform's via values
+# (setRC.tcl, in kilohms there) on the cut layers before it extracts, and so does the flow,
+# V9 taking V8's, as sign-off does. The kit has one set of RC rules, so every corner reads the
+# same parasitics.
+proc extract_routed {spef} {
+    global platform
+    set tech [ord::get_db_tech]
+    set in [open $platform/setRC.tcl]
+    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $in]]
+    close $in
+    if {![llength $vias]} {
+        error "no via resistance in $platform/setRC.tcl"
+    }
+    set ohms 0.0
+    foreach {line layer kilohms} $vias {
+        set ohms [expr {$kilohms * 1000.0}]
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    if {[$tech findLayer V9] ne "NULL"} {
+        [$tech findLayer V9] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+
 # Flow constraints
 # A name in the SDC that matches nothing is an error here, not the timer's warning.
 proc read_flow_constraints {} {
