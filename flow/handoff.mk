@@ -254,6 +254,24 @@ exit-checks-bad: $(EXIT_WORK)/Vgate tb/tap/idcode.seq tb/tap/mbist.seq exit-mbis
 
 exit: exit-mbist exit-mbist-fault exit-tap
 
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# Rendered from the final GDS with the kit's layer properties. The kit's SRAMs have no layout in
+# the GDS, so their outlines are drawn from their LEF.
+PICTURE_WIDTH_qev_lane    := 800
+PICTURE_WIDTH_qev_cluster := 1000
+PICTURE_MACRO_LEFS        := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x128.lef
+
+$(BUILD)/%/9_final_gds.png: $(BUILD)/%/9_final.gds scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $< $@ $(PICTURE_WIDTH_$*) \
+	    --layer-properties $(PLATFORM)/KLayout/asap7.lyp $(PICTURE_MACRO_LEFS:%=--macro-lef %)
+
+layout-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final_gds.png)
+
+.PHONY: layout-pictures
+
 FORCE:
 
 .PHONY: handoff handoff-qev_lane handoff-qev_cluster check-handoff-sdc check-handoff-sdc-bad exit exit-mbist exit-mbist-fault exit-tap exit-tap-mismatch exit-checks-bad FORCE
