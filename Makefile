@@ -18,6 +18,13 @@ PYTHON_EXE     ?= python3
 export THREADS PLATFORM KIT_LIB
 export TMPDIR  ?= /tmp
 
+# Repository files take the dates recorded with their content before make reads any date, so a
+# fresh checkout over a kept build folder rebuilds only what changed
+CONTENT_DATES  := $(shell $(PYTHON) scripts/content_dates.py --build $(BUILD))
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/content_dates.py failed on $(BUILD), see its message above)
+endif
+
 # Hand-off views of both levels
 all: handoff-qev_lane handoff-qev_cluster
 

@@ -200,5 +200,18 @@ final lane, so it is not part of CI.
 Single stages are built with `make lane-synth`, `make lane-place`,
 `make lane-cts`, `make lane-route`, `make lane-final`, `make cluster-place`,
 `make cluster-cts` and so on. Each stage saves its database under
-`build/LEVEL/`. Make rebuilds a stage when one of its inputs is newer, so a
-fresh checkout redoes every stage.
+`build/LEVEL/`.
+
+A stage is rebuilt when the content of one of its inputs changes, not its
+date. Each make first runs `scripts/content_dates.py`, which keeps the hash
+and date of every tracked file in `build/.content_dates.json` and gives a
+file whose content matches the record its recorded date back. A fresh
+checkout over a kept build folder therefore rebuilds only the stages whose
+inputs differ from the record, and a touched file no longer forces a stage
+(use `make -B` or delete the output). A changed file dated before the last
+make is dated now. Outputs under `build/` keep the dates their recipes gave
+them, so an output rewritten with the same bytes still rebuilds its
+dependants. The first make with a new build folder only starts the record.
+`tests/content_dates/run.sh`, which `.ci/run` runs before `make ci`, checks
+these cases on a toy flow, together with three mutants of the script that
+must fail.
