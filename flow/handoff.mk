@@ -151,9 +151,10 @@ EXIT_OPT          ?= -O0
 EXIT_SOURCES      := $(BUILD)/exit/cells.v tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv \
                      $(EXIT_LANE_NETLIST) $(EXIT_TOP_NETLIST) tb/gate/qev_cluster_gate_tb.sv
 
-# The netlists are the flow's, so these targets never remake them. A new netlist changes the
-# listing below, which rebuilds the bench.
-$(EXIT_WORK)/netlists.txt: FORCE
+# The netlists are the flow's: they are made here only if missing (order-only, so that make
+# signoff runs the exit simulations after the layouts), and a new netlist changes the listing
+# below, which rebuilds the bench.
+$(EXIT_WORK)/netlists.txt: FORCE | $(EXIT_LANE_NETLIST) $(EXIT_TOP_NETLIST)
 	@mkdir -p $(@D)
 	@ls -l --time-style=full-iso $(EXIT_LANE_NETLIST) $(EXIT_TOP_NETLIST) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
