@@ -164,3 +164,18 @@ measure-force:
 
 .PHONY: flat-timing clock-insertion clock-slew figures-qev_lane figures-qev_cluster measure-force
 .PHONY: checks-bad checks-bad-flat-timing checks-bad-clock-insertion checks-bad-sram-lead checks-bad-clock-slew checks-bad-figures
+
+# ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+
+# A report, not a check: the hold buffers after the tree stage and in the final layout, each
+# string of them counted under its start and end points (scripts/hold_classes.tcl).
+hold-classes-%: $(BUILD)/%/7_cts.odb $(BUILD)/%/9_final.odb scripts/hold_classes.tcl
+	@mkdir -p $(BUILD)/$*/reports
+	@for stage in 7_cts 9_final; do \
+	    HOLD_DB=$(BUILD)/$*/$$stage.odb openroad -no_init -no_splash -exit scripts/hold_classes.tcl 2>&1 \
+	        | grep -v "^\[INFO ODB" || exit 1; \
+	done | tee $(BUILD)/$*/reports/hold_classes.txt; exit $${PIPESTATUS[0]}
+
+.PHONY: hold-classes-qev_lane hold-classes-qev_cluster
