@@ -171,7 +171,7 @@ measure-force:
 
 # A report, not a check: the hold buffers after the tree stage and in the final layout, each
 # string of them counted under its start and end points (scripts/hold_classes.tcl).
-hold-classes-%: $(BUILD)/%/7_cts.odb $(BUILD)/%/9_final.odb scripts/hold_classes.tcl
+hold-classes-qev_lane hold-classes-qev_cluster: hold-classes-%: $(BUILD)/%/7_cts.odb $(BUILD)/%/9_final.odb scripts/hold_classes.tcl
 	@mkdir -p $(BUILD)/$*/reports
 	@for stage in 7_cts 9_final; do \
 	    HOLD_DB=$(BUILD)/$*/$$stage.odb openroad -no_init -no_splash -exit scripts/hold_classes.tcl 2>&1 \
