@@ -30,6 +30,20 @@
 
 source flow/settings.tcl
 source flow/clock_taps.tcl
+
+# Sizes of the SRAM lead buffers on the routed layout: the fast flavour's sizes step by up to
+# 18 ps at an SRAM clock pin (u_colbuf.u_ram2 read 33.0 ps ahead at BUFx3 and more than 8 ps
+# short of 25 ps at BUFx2, run lane-eco-9), so the ECO also offers the small sizes in the regular
+# and low flavours, each a few ps slower. The groups of port registers keep their sizes.
+set group_sizes [group_masters]
+proc group_masters {} {
+    return $::group_sizes
+}
+foreach flavour {R L} {
+    foreach size {2 3 4 5} {
+        lappend tap_masters BUFx${size}_ASAP7_75t_$flavour
+    }
+}
 set pass [env_or ECO_PASS func]
 if {$pass eq "func"} {
     set from       8_route
@@ -115,6 +129,100 @@ close $in
 set violation_nets [lsort -unique $violation_nets]
 note "router violations read: [llength $violations], on [llength $violation_nets] nets"
 
+# Spread branches split
+# The tree stage forms the port-register groups by sorting each tree's late registers along the
+# axis in which they spread most, so a group can gather registers from distant edges: in run
+# lane-eco-9 clock_early_17 drove two registers at the east edge, eight at the south edge and six
+# in the middle, 100 um apart, with a 103.6 ps clock edge at TT against the 60 ps that sign-off
+# allows. Each branch whose sinks spread over more than ECO_BRANCH_SPREAD_UM in either axis is cut
+# at the widest gap along that axis until every part fits; the part with the most sinks keeps the
+# buffer, and each other part gets a new buffer of the same size at its centre, fed from the same
+# net. The buffers are then sized with the rest. Returns the report lines, the nets to route again
+# and the branches' output nets. The groups of that run spread over at most 48 um with edges of at
+# most 45 ps, so the limit of 60 um splits only such a stray group.
+proc split_branches {limit_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set limit [expr {$limit_um * $dbu}]
+    set report {}
+    set nets {}
+    set outputs {}
+    set index 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_early_(\d+)$} [$inst getName] -> n]} {
+            set index [expr {max($index, $n + 1)}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_early_\d+$} [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        # Cut the widest part at its widest gap until every part fits the limit
+        set parts [list $sinks]
+        set done {}
+        while {[llength $parts]} {
+            set part [lindex $parts 0]
+            set parts [lrange $parts 1 end]
+            set xs [lmap sink $part {lindex $sink 1}]
+            set ys [lmap sink $part {lindex $sink 2}]
+            set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $part] < 2 || max($width, $height) <= $limit} {
+                lappend done $part
+                continue
+            }
+            set axis [expr {$width >= $height ? 1 : 2}]
+            set sorted [lsort -real -index $axis $part]
+            set cut 1
+            set gap -1
+            for {set i 1} {$i < [llength $sorted]} {incr i} {
+                set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+                if {$step > $gap} {
+                    set gap $step
+                    set cut $i
+                }
+            }
+            lappend parts [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+        }
+        if {[llength $done] < 2} continue
+        set done [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $done]
+        set input [[$inst findITerm A] getNet]
+        lappend nets $output $input
+        lappend outputs $output
+        set names {}
+        foreach part [lrange $done 1 end] {
+            set x 0.0
+            set y 0.0
+            foreach sink $part {
+                set x [expr {$x + [lindex $sink 1] / double([llength $part])}]
+                set y [expr {$y + [lindex $sink 2] / double([llength $part])}]
+            }
+            set buffer [new_branch_buffer clock_early_$index $x $y]
+            $buffer swapMaster [$inst getMaster]
+            [$buffer findITerm A] connect $input
+            set new_output [[$buffer findITerm Y] getNet]
+            foreach sink $part {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $new_output
+            }
+            lappend nets $new_output
+            lappend outputs $new_output
+            lappend names "clock_early_$index ([llength $part])"
+            incr index
+        }
+        lappend report [format "%s: %d sinks spread over more than %.1f um; it keeps %d, new %s" [$inst getName] \
+            [llength $sinks] [expr {$limit_um}] [llength [lindex $done 0]] [join $names ", "]]
+    }
+    return [list $report $nets $outputs]
+}
+
 # Snapshot: master, place and status of every instance
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -132,6 +240,23 @@ if {$pass eq "func"} {
     # Own clock branches sized on the extracted parasitics, ahead of the repair, which must see
     # the clock that they give: sized after it, they left -2.5 ps of hold at SS on a port
     # register at sign-off (run lane-eco-5)
+    lassign [split_branches [env_or ECO_BRANCH_SPREAD_UM 60]] split_report split_nets split_outputs
+    foreach line $split_report {
+        note "split $line"
+    }
+    # The branches' output nets are estimated on placement; the rest keep their extracted
+    # parasitics, the feeding tree net too, on which the new buffer's input reads no wire delay
+    # until the extraction after routing. A net is estimated alone only once the estimator has
+    # run on the whole design in this session (without that it stopped on signal 11), so the
+    # extraction is read again after that run.
+    if {[llength $split_outputs]} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $level_dir/$from.spef
+        }
+        refresh_nets $split_outputs
+        note [slack_line "after the split:"]
+    }
     lassign [size_branches [env_or SRAM_LEAD_PS 25] [env_or EARLY_OFFSET_PS 8]] branch_report resized
     foreach line $branch_report {
         note "branch $line"
@@ -269,6 +394,12 @@ foreach box $changed_boxes {
                 dict set touched [$net getName] $net
             }
         }
+    }
+}
+# Nets whose sinks a split branch moved to a new buffer
+if {$pass eq "func"} {
+    foreach net $split_nets {
+        dict set touched [$net getName] $net
     }
 }
 set destroyed 0
