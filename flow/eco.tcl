@@ -244,17 +244,10 @@ if {$pass eq "func"} {
     foreach line $split_report {
         note "split $line"
     }
-    # The branches' output nets are estimated on placement; the rest keep their extracted
-    # parasitics, the feeding tree net too, on which the new buffer's input reads no wire delay
-    # until the extraction after routing. A net is estimated alone only once the estimator has
-    # run on the whole design in this session (without that it stopped on signal 11), so the
-    # extraction is read again after that run.
+    # The split nets keep the extracted parasitics that they had (a new branch reads none) until
+    # the extraction after routing: the estimator, run on the whole design to estimate them
+    # alone, left the parasitics in a state that repair_design refused (EST-0104).
     if {[llength $split_outputs]} {
-        estimate_parasitics -placement
-        foreach corner {slow fast} {
-            read_spef -corner $corner $level_dir/$from.spef
-        }
-        refresh_nets $split_outputs
         note [slack_line "after the split:"]
     }
     lassign [size_branches [env_or SRAM_LEAD_PS 25] [env_or EARLY_OFFSET_PS 8]] branch_report resized
