@@ -70,3 +70,9 @@ cluster-grt-7,2026-12-27,99a4e0a,qev_cluster,global route,2.2,0,14.4,0,,,
 cluster-route-7,2026-12-27,99a4e0a,qev_cluster,detailed route,18.6,0,-6.8,0,0,,"0 violations after the fourth iteration"
 cluster-eco-8,2026-12-27,ccac0cb,qev_cluster,ECO,15.8,0,5.8,,0,,"lane views of lane-eco-6; 65 hold buffers; SRAM lead buffers sized to 17.4 to 27.2 ps on the routed parasitics; test-mode pass 66 hold buffers (scan capture 50, scan shift 16), stopped while routing them, since its constraints were not the committed ones"
 lane-eco-8,2026-12-27,181945d,qev_lane,ECO and GDS,35.7,0,5.6,,0,7769,"committed 0 ps minimum input delays; group buffers BUFx12f or stronger; SRAM lead buffers out of the macro halos; router clean; 2,986 hold buffers; utilization 52.2%; SRAM lead 22.6 to 26.4 ps and skew 83.3 ps (over 80) flat at SS"
+lane-place-6,2026-12-27,88762c8,qev_lane,detailed placement,,,,,,,"clean checkout and empty build folder, make -j2 -k signoff; scan stitched, 8 chains"
+lane-cts-7,2026-12-27,88762c8,qev_lane,clock tree,14.6,0,8.8,,,,"1,883 hold buffers at 10 ps; leaf changes 4,575 -> 984; SRAM leads 22.9 to 31.6 ps and 18 port-register branches on placement parasitics"
+lane-grt-6,2026-12-27,88762c8,qev_lane,global route,-1.0,-1.0,14.6,0,,,"1,365 hold buffers at its 15 ps margin, 236 repair buffers; 0 antenna violations"
+lane-route-6,2026-12-27,88762c8,qev_lane,detailed route,12.5,0,3.2,,0,,"21,759 violations after the first iteration, 0 at the end"
+lane-eco-9,2026-12-27,88762c8,qev_lane,ECO and GDS,19.1,0,7.2,,0,7736,"7 hold buffers (3,255 in all); SRAM leads 22.4 to 33.0 ps; sign-off FAIL on clocks only: 103.6 ps clock edge at TT behind clock_early_17 (8 pins over 60 ps); slack passes, hold at FF +7.2 ps; utilization 52.4%"
+lane-eco-10,2026-12-27,f2fb422,qev_lane,ECO and GDS,12.5,0,6.8,,0,,"from lane-route-6; clock_early_17 split (2 registers on clock_early_18); SRAM lead buffers BUFx5 L, BUFx2 SL, BUFx4 L, BUFx5 SL at 28.3, 22.4, 22.1 and 25.9 ps on the extraction; 53 hold buffers (3,301 in all)"

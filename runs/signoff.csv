@@ -14,15 +14,15 @@ qev_cluster,synth_cells,19140
 qev_cluster,timed_endpoints,47442
 qev_cluster,wire_length_um,347004
 qev_lane,bench_cycles_per_product,144
-qev_lane,cell_area_um2,7955.21
-qev_lane,core_area_um2,20865.8
-qev_lane,die_area_um2,21494.5
+qev_lane,cell_area_um2,7740.81
+qev_lane,core_area_um2,21812.3
+qev_lane,die_area_um2,22455
 qev_lane,excepted_endpoints,0
 qev_lane,exceptions,6
-qev_lane,hold_slack_ns,0.007475
+qev_lane,hold_slack_ns,0.005922
 qev_lane,period_ns,1.176
-qev_lane,power_mw,45.5315
-qev_lane,setup_slack_ns,0.05309
+qev_lane,power_mw,45.9394
+qev_lane,setup_slack_ns,0.017013
 qev_lane,synth_cells,47667
 qev_lane,timed_endpoints,71508
-qev_lane,wire_length_um,514538
+qev_lane,wire_length_um,524288

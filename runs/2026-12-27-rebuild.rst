@@ -1,0 +1,175 @@
+=====================================================================
+Rebuild from a clean checkout: runs lane-place-6 to lane-eco-10 and the top
+=====================================================================
+
+This record covers the rebuild of both levels from an empty build folder
+on the committed constraints, after the fix of the port budgets' reference
+register (commit 7b52ed9), the lane's clock-slew miss that its sign-off
+found, the ECO that fixed it, and the top rebuilt on the fixed lane.
+
+1. The reference register of the port budgets
+=============================================
+
+Sign-off of run lane-eco-8 failed hold at FF by 5.4 ps on 56 input-port
+paths (``dsp_in_data[236]`` into ``dsp_out_data_reg[236]`` the worst),
+which the ECO's own extraction read at +5.6 ps. Both sessions read the same
+constraints, whose port budgets count from the register clock pin nearest
+the mean clock arrival, and the constraints choose that pin when they are
+read. The ECO read its constraints on placement estimates and only then the
+extracted parasitics, so its reference pin was chosen on the estimated tree:
+it arrived at 156.0 ps at FF on the extracted tree, against the 143.1 ps of
+sign-off's pin, and every input's minimum delay counted 13 ps later. The
+routed stages (detailed routing, ECO, views, hand-off) now read the
+extracted parasitics before the constraints, and the extraction sets the
+platform's via resistances on the cut layers, as sign-off does
+(commit 7b52ed9). In run lane-eco-9 below, sign-off's ``slack`` check
+passes in every mode and corner, hold at FF +7.2 ps in the functional mode,
+equal to the ECO's own reading.
+
+2. Lane from a clean checkout, runs lane-place-6 to lane-eco-9
+==============================================================
+
+``make -j2 -k signoff`` was started at commit 88762c8 in a fresh clone with
+an empty build folder. The lane's stages are listed in the table below;
+slack is the flow's own reading (SS setup, FF hold), sign-off's where so
+marked.
+
+===================  ==========================================================================
+Run                  Result
+===================  ==========================================================================
+lane-place-6         scan stitched (8 chains), global and detailed placement, 7 minutes
+lane-cts-7           1,883 hold buffers at a 10 ps margin; setup +14.6 ps, hold +8.8 ps; shift
+                     hops reordered by leaf (4,575 to 984 leaf changes); SRAM leads 22.9 to
+                     31.6 ps on placement parasitics; 18 port-register branches, 23 minutes
+lane-grt-6           1,365 more hold buffers at its 15 ps margin, 236 repair buffers; setup
+                     -1.0 ps, hold +14.6 ps; no antenna violation
+lane-route-6         21,759 violations after the first iteration, 0 at the end; setup +12.5 ps,
+                     hold +3.2 ps, 43 minutes
+lane-eco-9           7 hold buffers; setup +19.1 ps, hold +7.2 ps after routing; SRAM leads 22.4
+                     to 33.0 ps; 0 router violations
+===================  ==========================================================================
+
+Sign-off of run lane-eco-9 passed 27 checks, among them ``slack`` (72 of 72
+items), ``drc``, ``lvs``, ``ir`` (0.54%), ``electrical``, ``gatesim``,
+``equiv`` and ``mutants``, and failed ``clocks``: the clock edge at TT
+reached 103.6 ps at ``dsp_out_lane_reg[0]/CLK`` against 60 ps, on 8 of
+8,137 clock pins, all behind one port-register branch, ``clock_early_17``.
+Its 16 registers lay 100 um apart: two at the east edge, eight at the south
+edge (the MBIST port registers) and six in the middle. The tree stage forms
+the groups by sorting each tree's late registers along the axis in which
+they spread most, so the last group gathered what the others left. The
+other 17 groups spread over at most 48 um along one axis, with edges of at
+most 45 ps.
+
+The lane's own checks on run lane-eco-9 passed where they ran (chain check,
+scan-input proof, layout figures: utilization 52.4%, SLVT 4.1%, M1 to M6).
+
+3. The ECO fix, run lane-eco-10
+===============================
+
+The ECO (commit a251ab1) now splits every port-register branch whose sinks
+spread over more than 60 um in either axis at its widest gap and gives
+each stray part a buffer of its own from the same tree net; only
+``clock_early_17`` qualified, and its two east-edge registers got
+``clock_early_18``. It also offers the SRAM lead buffers the R and L
+flavours of BUFx2 to BUFx5 besides the SL sizes, since the SL sizes step by
+up to 18 ps at an SRAM clock pin: ``u_colbuf.u_ram2`` read 33.0 ps ahead at
+BUFx3 in run lane-eco-9. Run lane-eco-10 starts from the routed database of
+run lane-route-6, whose inputs are unchanged at commit a251ab1.
+
+The ECO read the split branch on the parasitics that it had (the new
+branch with none) until its extraction after routing, since estimating the
+changed nets alone left a parasitics state that ``repair_design`` refused
+(EST-0104, a first attempt). Its figures are listed in the table below,
+beside those of run lane-eco-9 and of the earlier lanes.
+
+==========================================  ==================  ==================  ==================  ==================
+Figure                                      lane-eco-3          lane-eco-8          lane-eco-9          lane-eco-10
+==========================================  ==================  ==================  ==================  ==================
+Die                                         146.61 um square    149.85 um square    149.85 um square    149.85 um square
+Hold buffers after the tree                 4,910               1,618 (25 ps min.)  1,883               1,883
+Hold buffers, final                         5,526               2,986               3,255               3,301
+Standard-cell area, project definition      8,009.7 um2         7,768.8 um2         7,797.1 um2         7,802.2 um2
+Utilization, project definition             57.5%               52.2%               52.4%               52.5%
+Setup at SS / hold at FF, ECO extraction    +57.5 / +7.5 ps     +35.7 / +5.6 ps     +19.1 / +7.2 ps     +12.5 / +6.8 ps
+Setup at SS / hold at FF, sign-off          passed              hold -5.4 ps        +18.1 / +7.2 ps     +17.0 / +5.9 ps
+SRAM clock lead, ECO extraction             not read            22.5 to 32.9 ps     22.4 to 33.0 ps     22.1 to 28.3 ps
+Clock edge at TT, sign-off (limit 60 ps)    passed              not read            103.6 ps            44.7 ps
+Clock skew over the registers, sign-off     not read            not read            82.5 ps             82.7 ps
+Static IR drop, sign-off (share 0.6%)       0.38%               not read            0.54%               0.54%
+SLVT share of cells                         4.0%                4.1%                4.1%                4.1%
+Sign-off verdict                            PASS                stopped             FAIL (clocks)       PASS
+==========================================  ==================  ==================  ==================  ==================
+
+The SRAM lead buffers took BUFx5 L (``u_ram0``, 28.3 ps), BUFx2 SL
+(``u_ram1``, 22.4 ps), BUFx4 L (``u_ram2``, 22.1 ps) and BUFx5 SL
+(``u_ram3``, 25.9 ps). The ECO added 53 hold buffers, against 7 in run
+lane-eco-9; 45 of the 46 more are on SRAM inputs, since ``u_ram2`` now
+leads its registers by 11 ps less. Setup
+at SS fell from +18.1 ps after repair to +12.5 ps once the 1,120 touched
+nets were routed again; sign-off read +17.0 ps.
+
+Sign-off of run lane-eco-10 (``make -j2 -k signoff`` at commit f2fb422)
+ended in SIGNOFF PASS with 28 checks passed, among them ``clocks`` (edge
+44.7 ps at TT, port skew 44.7 ps against 58.8 ps), ``slack`` (72 of 72),
+``drc``, ``lvs``, ``ir``, ``gatesim``, ``equiv`` and ``mutants``. The mutant
+draw of this netlist left four lane survivors: 30 (``u_mont.wait_b[212]``
+stuck at 1), 92 (``u_mont.write_enable`` stuck at 1), 98 (bank 0
+``seq_const`` stuck at 1) and 107 (``u_modadd.valid`` stuck at 1). The first
+three are those of ``runs/2026-12-27-benches.rst``, Section 4, with the
+reason that no test at the lane's ports can catch them; 107 was proved
+equivalent at an earlier commit, since the stage registers are read only
+while their valid bit is set, and is left with that reason, unproven in
+this draw. The lane's own checks of the final layout (chain check, scan
+shift of all eight chains, scan-input proof, layout figures) pass.
+
+4. Top, runs cluster-place-9 to cluster-eco-9
+=============================================
+
+The top is being rebuilt on the views of run lane-eco-10 by the same
+``make -j2 -k signoff`` (runs cluster-place-9 onward); its results are not
+yet in at this commit.
+
+5. Hold buffers by class
+========================
+
+``make hold-classes-LEVEL`` (``scripts/hold_classes.tcl``) counts each
+string of hold buffers under its start and end points on the database
+alone, a structural reading. The lane's classes are listed in the table
+below.
+
+===========================================  ============  ============  ============
+Start and end points                         lane-cts-7    lane-eco-9    lane-eco-10
+===========================================  ============  ============  ============
+register to a scan input                     508           1,535         1,536
+input port to register data                  872           872           872
+register to register data                    232           494           494
+register to SRAM data or address             226           264           309
+the rest (mixed ends, scan enable)           45            90            90
+total                                        1,883         3,255         3,301
+===========================================  ============  ============  ============
+
+Against run lane-eco-3 (4,142 on shift hops, 578 on input ports, 806 other)
+the shift hops fell to 508 after the tree, since the chains are reordered by
+leaf, but the global-route stage added 1,027 more on them: it repairs hold
+to 15 ps, the shift hops' own slack on one leaf is about 16 ps, and the
+routed wires take a few ps of it. The input-port class rose from 578 to
+872, since the committed minimum input delays are 0 ps, which sign-off's
+port limits require, and a register clocked 8 ps ahead of the tree's mean
+still needs a buffer against the 10 ps of uncertainty and the 10 ps margin.
+Both are causes left for the next rebuild: the global-route hold margin,
+and branches that bring the port registers further ahead.
+
+6. Not run, or left open
+========================
+
+- The top on the final lane: its stages, whole sign-off run and own checks
+  (flat timing, insertion and skew, chains, scan shift, MBIST and TAP exit
+  simulations) are not yet in.
+- The hand-off views (``make handoff``) and the layout picture of the top
+  are not yet made on the final layouts.
+- The lane's skew, 82.7 ps in sign-off's figures against 80 ps, is open
+  (``signoff/pending``).
+- Release 1.0 is not made: ``signoff run --release`` fails while
+  ``signoff/pending`` has rows, and the lane's ECO and the top were built at
+  commit f2fb422, after the clean-checkout run of commit 88762c8.

@@ -13,50 +13,40 @@ cluster has 20 SRAM macros.
 
 ![Final lane](runs/img/qev_lane_final.png)
 
-The picture shows the final lane (`qev_lane`, run lane-eco-8, see `runs/`):
-the four column-buffer macros upright in the corners, the west pair mirrored
-so that each pair's pins face across the lane, the dispatch and result pins
-on the west and east edges and the clock pin at the middle of the south edge.
+The picture is rendered from the GDS of the final lane (`qev_lane`, run
+lane-eco-10, commit f2fb422) with KLayout, M1 to M6 drawn: the four
+column-buffer macros upright in the corners (the kit's 64x256 SRAM has no
+layout, so they are drawn as outlines from its LEF), the M5 and M6 power
+straps over the whole block, the dispatch and result pins on the west and
+east edges and the clock pin at the middle of the south edge.
 
 ![Top](runs/img/qev_cluster_final.png)
 
 The second picture is the top (`qev_cluster`) of run cluster-eco-7, on the
-earlier 146.61 um lane: the four lanes in a 2 x 2 array, the staging and
-constant SRAMs in the west strip, the result SRAM in the east strip, and the
-AHB-Lite slave, MBIST, TAP and clock entry in the south strip.
+earlier 146.61 um lane, drawn from its database: the four lanes in a 2 x 2
+array, the staging and constant SRAMs in the west strip, the result SRAM in
+the east strip, and the AHB-Lite slave, MBIST, TAP and clock entry in the
+south strip. It is replaced once the top on the final lane is built.
 
 ## Status
 
-Both levels were rebuilt from an empty build folder to take the hold repair
-back to its causes, size the lane from its measured cell growth and meet
-the SRAM clock lead (`runs/2026-12-27-closure.rst`): shift hops reordered by
-clock leaf after the tree, 10 ps hold margins, 25 ps minimum input delays,
-own clock branches for the SRAMs and the input-port registers sized again on
-the routed parasitics, and at the top the fabric and TAP trees delayed to
-the core tree in the scan modes.
+The lane is **signed off**: the whole `signoff run` of run lane-eco-10
+(commit f2fb422) ends in SIGNOFF PASS, 28 checks passed and none failed.
+Its stages up to detailed routing (runs lane-place-6 to lane-route-6) were
+built by `make -j2 -k signoff` from a clean checkout and an empty build
+folder at commit 88762c8, whose stage inputs are those of f2fb422; its ECO,
+GDS and views (run lane-eco-10) at f2fb422 (`runs/2026-12-27-rebuild.rst`).
+The run of that clean checkout, lane-eco-9, failed sign-off on one check,
+`clocks`: one port-register clock branch gathered registers 100 um apart and
+its edge reached 103.6 ps at TT against 60 ps. The ECO now splits such a
+branch, and gives the SRAM lead buffers a finer choice of sizes.
 
-The lane of run lane-eco-8 (commit 181945d) is 149.85 um square, 52.2%
-utilized by the project definition, with 2,986 hold buffers (5,526 in run
-lane-eco-3) and the SRAM clock lead at 22.6 to 26.4 ps. Its stages up to the routing
-were built with minimum input delays of 25 ps, which sign-off's port limits
-refuse, so the committed constraints are back at 0 ps and the ECO of run
-lane-eco-8 repaired hold against them; a rebuild from the committed files
-redoes those stages with 0 ps.
-
-The top is **not signed off** at this commit. Its rebuild on the new lane
-(429.57 x 342.90 um, runs cluster-place-8 to cluster-eco-8) used the refused
-25 ps too, and was stopped in its ECO; its tree stage needed 2,988 hold
-buffers in all modes against 10,317 in run cluster-cts-6. The SIGNOFF PASS
-of run cluster-eco-7 belongs to the earlier outline and lane and no longer
-describes the design.
-
-The lane is **not signed off** at this commit either. A whole `signoff run`
-on run lane-eco-8 was stopped after 19 of its checks: 18 passed (among them
-lvs, routing, electrical, gatesim, equiv, crossings, power and bench), and
-`slack` failed on hold at FF, -5.4 ps on 56 input-port paths such as
-`dsp_in_data[236]` into `dsp_out_data_reg[236]`, which the ECO's own
-extraction read at +5.6 ps or better. The lane of run lane-eco-3, signed off
-before, belongs to the earlier outline.
+The top is **not signed off** at this commit. It is being rebuilt on the
+lane of run lane-eco-10 (runs cluster-place-9 onward); the SIGNOFF PASS of
+run cluster-eco-7 belongs to an earlier outline and lane and no longer
+describes the design. Its whole sign-off run, flat timing, insertion and
+skew, chains, scan shift, exit simulations and hand-off views are not run
+on the final layouts at this commit.
 
 Closed, with its check passing in CI:
 
@@ -75,27 +65,19 @@ Closed, with its check passing in CI:
 - the project's own checks, each seen to fail on its bad inputs: chain
   balance and lockups, the scan-input proof behind the flow's and the
   functional modes' one timing exception, the TAP sequence files
+- content-based rebuild of the stages (`tests/content_dates/run.sh`)
 
-Checked outside CI on the final lane (run lane-eco-8): the layout figures
-(utilization 52.2%, SLVT 4.1% of cells, routing layers M1 to M6), the chain
-check (8 chains of 1,016 and 1,017 flops, a lockup latch at each end), the
-scan shift simulation of all eight chains (8,648 bits compared), the
-scan-input proof, and the clock read flat at SS with the routed parasitics
-(insertion 267.3 ps from the lane pin, SRAM lead 22.6 to 26.4 ps against 20
-to 30 ps). The skew within the lane reads 83.3 ps against 80 ps and is open:
-the port-register groups, whose buffers the ECO had to make BUFx12f for
-sign-off's clock slew, now sit up to about 35 ps ahead of the mean, while
-the result-input registers behind a gate, which got no branch, sit 45 ps
-after it (`runs/2026-12-27-closure.rst`).
+Checked outside CI on the final lane (run lane-eco-10, by `make signoff`):
+the whole `signoff run` (SIGNOFF PASS), the layout figures (utilization
+52.5%, SLVT 4.1% of cells, routing layers M1 to M6), the chain check (8
+chains of 1,016 and 1,017 flops, a lockup latch at each end), the scan
+shift simulation of all eight chains and the scan-input proof.
 
-Open, each listed in `signoff/pending` with its figure: the top's rebuild on
-the committed constraints and the final lane (its whole sign-off run, flat
-timing, insertion and skew, chains, scan shift, exit simulations and
-hand-off views on the new layout), the lane's hold at FF on its input
-ports and its skew, and the release. The hand-off and exit targets of
-`make handoff` and `make exit` were run on the layouts of runs lane-eco-3
-and cluster-eco-7 (`doc/integration.rst`), not on the rebuilt ones. A stage
-is still rebuilt by file date, not by content.
+Open, each listed in `signoff/pending` with its figure: the top on the
+final lane (its whole sign-off run and own checks), the top's SRAM clock
+lead, and the lane's skew (82.7 ps in sign-off's figures against the
+specification's 80 ps). The release (`signoff run --release`) is not made,
+since open items remain.
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
@@ -106,24 +88,22 @@ Figures of run cluster-eco-7 belong to the earlier top and lane.
 | Cycles per product, lane | at most 144 | 144 | lane bench `test=workload` |
 | Cycles per point, cluster | at most 1,200 | 942 | cluster bench `test=workload` |
 | Bench runs | all pass, 40 s together | lane and cluster, every run; cluster 21 to 26 s | `signoff run --only bench`, `runs/2026-12-27-benches.rst` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, cluster 30 of 30 and 18 of 20 | `signoff run --only mutants`, `runs/2026-12-27-benches.rst` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 17 of 20 (run lane-eco-10), cluster 30 of 30 and 18 of 20 | `signoff run`, `runs/2026-12-27-benches.rst` |
 | Line and branch coverage | 90% | lane 100% and 100%, cluster 100% and 99.8% | `signoff run --only coverage` |
-| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | run lane-eco-8 |
+| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | run lane-eco-10 |
 | Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-place-8 |
-| Lane utilization, project definition | 54% (50 to 55%) | 52.2% final | figures script, run lane-eco-8 |
-| Lane hold buffers | | 2,986 final (5,526 in run lane-eco-3) | run lane-eco-8 |
-| Top hold buffers after the tree | | 1,980 functional and 1,008 in the scan modes (3,934 and 6,383 in run cluster-cts-6), with the refused 25 ps minimum input delays | run cluster-cts-7 |
-| SLVT share | at most 28% | lane 4.1% (run lane-eco-8), top 2.4% (run cluster-eco-7) | figures script |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-8); cluster 4,621 to 4,626 (run cluster-eco-7) | chain check |
-| Lane setup and hold slack, sign-off | 0 | hold -5.4 ps at FF on 56 input-port paths (sign-off, stopped run); setup +35.7 ps at SS and hold +5.6 ps at FF on the ECO's extraction | run lane-eco-8 |
-| Top setup and hold slack, sign-off | 0 | setup +42.5 ps at SS, hold +19.1 ps at FF (run cluster-eco-7); not run on the rebuilt top | run cluster-eco-7 |
-| Clock insertion from the cluster pin | at most 595 ps | 508.8 ps from clk and 561.2 ps from tck at SS (run cluster-eco-7); not read on the rebuilt top | `make clock-insertion` |
-| Skew within a lane | 80 ps | 83.3 ps, over the limit (open) at SS, the lane alone (run lane-eco-8) | `scripts/clock_insertion.tcl` |
-| Skew across the hierarchy | 100 ps | 86.4 ps at SS (run cluster-eco-7); not read on the rebuilt top | `make clock-insertion` |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lane 22.6 to 26.4 ps flat at SS with routed parasitics (run lane-eco-8); top 17.4 to 27.2 ps estimated by the ECO of run cluster-eco-8, not read flat | `scripts/clock_insertion.tcl`, `flow/eco.tcl` |
-| Top channels | at most 12 um | 10.85 um between the lanes of a row, 11.43 um between the rows | floorplan of run cluster-place-8 |
-| Static IR drop | 3% at 1.25 x workload power, shared 0.6% lane and 1.8% top | lane not read on run lane-eco-8 (0.618% VSS on run lane-eco-7, since moved out of the macro halo; 0.38% on run lane-eco-3); top 1.37% VDD and 1.54% VSS (run cluster-eco-7) | sign-off `ir` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists of run cluster-eco-7 | `make exit-mbist` |
+| Lane utilization, project definition | 54% (50 to 55%) | 52.5% final | figures script, run lane-eco-10 |
+| Lane hold buffers | | 3,301 final, 1,883 of them after the tree (5,526 in run lane-eco-3) | `make hold-classes-qev_lane`, run lane-eco-10 |
+| SLVT share | at most 28% | lane 4.1% (run lane-eco-10), top 2.4% (run cluster-eco-7) | figures script |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-10); cluster 4,621 to 4,626 (run cluster-eco-7) | chain check |
+| Lane setup and hold slack, sign-off | 0 | setup +17.0 ps at SS, hold +5.9 ps at FF, every mode | run lane-eco-10 |
+| Lane clock edge, sign-off | 60 ps | 44.7 ps | run lane-eco-10 |
+| Lane static IR drop | 0.6% of the 2.4% at workload power | 0.54% | sign-off `ir`, run lane-eco-10 |
+| Top setup and hold slack, sign-off | 0 | not run on the rebuilt top | |
+| Clock insertion from the cluster pin | at most 595 ps | not read on the rebuilt top (508.8 ps from clk and 561.2 ps from tck at SS on run cluster-eco-7) | `make clock-insertion` |
+| Skew within a lane | 80 ps | 82.7 ps in sign-off's figures (run lane-eco-10), over the limit (open) | sign-off `clocks` figures |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lane 22.1 to 28.3 ps on the ECO's extraction (run lane-eco-10), not yet read flat; top not read on the rebuilt top | `flow/eco.tcl`, `make clock-insertion` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists of run cluster-eco-7; not run on the rebuilt top | `make exit-mbist` |
 
 `WORD_BITS` is 32. The lane synthesizes to about 48,000 cells, nearly twice
 the 26,000 of the estimate, because Yosys maps the 256-bit datapaths to small
