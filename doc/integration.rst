@@ -13,13 +13,14 @@ M8 and M9 from bumps. This document gives what is needed to place, supply,
 clock, constrain and test the block. Ports, registers and transfer rules are
 specified in "QEV Cluster Interface" and are not repeated here.
 
-Every figure below names the run it was measured on. The hand-off described
-here was written from the final databases of runs lane-eco-3 and
-cluster-eco-7. The design has since been rebuilt with a 149.85 um lane
-(run lane-eco-7) and a 429.57 x 342.90 um cluster (runs cluster-place-8
-onward), whose bumps Section 5.1 gives; the rebuilt top is not yet signed off, so the other figures
-stay those of the named runs until ``make handoff`` is run on it and they
-are read again.
+Every figure below names the run it was measured on. The lane's hand-off
+files were written from the final database of run lane-eco-10, which ends
+in SIGNOFF PASS, and the lane's figures below are read from it. The top's
+were written from run cluster-eco-7, on an earlier 146.61 um lane and a
+422.874 x 336.690 um outline; the top on the final lane (429.57 x
+342.90 um, Section 5.1) is not yet built to a routed layout, so the top's
+figures stay those of run cluster-eco-7 until ``make handoff`` is run on it
+and they are read again.
 
 1. Outline and Pins
 ===================
@@ -34,7 +35,7 @@ hand-off LEF abstracts. The origin is the south-west corner of the die.
 Level            Die (um)              Signal layers   Supply layers     Run
 ===============  ====================  ==============  ================  ==============
 ``qev_cluster``  422.874 x 336.690     M1 to M7        M8, M9 (bumps)    cluster-eco-7
-``qev_lane``     146.610 x 146.610     M1 to M6        M6 straps         lane-eco-3
+``qev_lane``     149.850 x 149.850     M1 to M6        M6 straps         lane-eco-10
 ===============  ====================  ==============  ================  ==============
 
 The four lanes stand in a 2 x 2 array in one orientation inside the top
@@ -219,7 +220,7 @@ typical-only abstracts. The figures are therefore estimates.
 Level                           Power       Current a rail   At 1.25 x power    Run
 ==============================  ==========  ===============  =================  ==============
 ``qev_cluster``, lanes within   213.0 mW    304 mA           380 mA             cluster-eco-7
-``qev_lane``, one copy          45.5 mW     65 mA            81 mA              lane-eco-3
+``qev_lane``, one copy          45.9 mW     66 mA            82 mA              lane-eco-10
 ==============================  ==========  ===============  =================  ==============
 
 Spread over 48 bumps, the cluster draws about 6.3 mA a bump on average at
@@ -236,16 +237,16 @@ as the table below shows.
 ======================  ==============  ============================  ==============
 Level                   Share           Measured at workload power    Run
 ======================  ==============  ============================  ==============
-``qev_lane``            0.6%            0.38%, from its M6 pins       lane-eco-3
+``qev_lane``            0.6%            0.54%, from its M6 pins       lane-eco-10
 ``qev_cluster`` (top)   1.8%            1.37% VDD, 1.54% VSS          cluster-eco-7
-Sum                     2.4%            1.92% (VSS)                   both
+Sum                     2.4%            2.08% (VSS)                   both
 ======================  ==============  ============================  ==============
 
 The shares take the whole of the specification's drop, so the top leaves no
 part of it to the chip. The drop ahead of the bumps (package, bumps and the
 chip's redistribution) is outside this budget and must be held within a
-budget of the chip's own. On the layouts of the named runs 0.48% of the 2.4% is unused at the
-workload power, which is 0.6% of the 3% at 1.25 times that power.
+budget of the chip's own. On the layouts of the named runs 0.32% of the 2.4% is unused at the
+workload power, which is 0.4% of the 3% at 1.25 times that power.
 
 6. Scan
 =======
@@ -264,7 +265,7 @@ Level      Chain k from        to                   Length (flops)        Run
 =========  ==================  ===================  ====================  ==============
 Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-7
 Top        segment k alone                          557 or 558            cluster-eco-7
-Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-3
+Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-10
 =========  ==================  ===================  ====================  ==============
 
 Each top chain crosses five boundaries (into the first lane, between the
@@ -301,7 +302,8 @@ Scan test runs on ``tck`` with the steps below.
 Outside the scan modes ``scan_in`` must be held low. ``scan_out`` stays low
 while SCAN_MODE is 0. The scan shift simulation of all eight chains on the
 final netlists of both levels passed on runs lane-eco-3 and cluster-eco-7
-(``make scan-shift-qev_cluster``).
+(``make scan-shift-qev_cluster``), and that of the lane's eight chains on
+run lane-eco-10 (``make scan-shift-qev_lane``).
 
 7. Test Sequences and Hand-off Files
 ====================================
@@ -426,22 +428,22 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-The runs lane-eco-3 and cluster-eco-7, from which this hand-off was written,
-ended in SIGNOFF PASS. The items below remain open.
+The lane of run lane-eco-10 ends in SIGNOFF PASS. The items below remain
+open.
 
-* The rebuilt top (runs cluster-place-8 onward) is not yet signed off, and
-  its hand-off files are not yet written.
-* The SRAM clock lead over the wrapper registers, read flat with the routed
-  parasitics, was -15.4 to 14.4 ps in the lanes and -11.1 to 14.5 ps at the
-  top of runs lane-eco-3 and cluster-eco-7. The rebuilt lane reads 22.4 to
-  26.5 ps (run lane-eco-7), within 20 to 30 ps; the rebuilt top is not yet
-  read. Hold at the SRAM inputs passed at FF in every mode on both.
+* The top on the final lane is not built to a routed layout: its tree
+  stage (run cluster-cts-8) fed port-register branches from the trunk and
+  stopped on hold (``runs/2026-12-27-rebuild.rst``). Its hand-off files,
+  sign-off run and exit simulations on the final layout are not yet made;
+  the top's files and figures here are those of run cluster-eco-7.
+* The SRAM clock lead over the wrapper registers reads 22.1 to 28.3 ps in
+  the lane on the ECO's extraction (run lane-eco-10), within 20 to 30 ps; it
+  is not yet read flat, and the top's is not read on a final layout.
+* The lane's clock skew is 82.7 ps in sign-off's figures (run lane-eco-10),
+  against the 80 ps of the specification.
 * The SRAM timing and power rest on the kit's typical-only abstracts, so
   every figure that includes them is an estimate.
 * The IDCODE is 0x1051E001. Its manufacturer field (bits 11:1) is a
   parameter of the top, so another value needs the top rebuilt.
 * The hand-off SDC check reads each file alone but does not time it. No
   chip-level session has timed the hand-off SDC with the hand-off SPEF.
-* The hand-off files were written from a copy of the final databases of
-  runs lane-eco-3 and cluster-eco-7. The next rebuild replaces them, with
-  new checksums, and the figures marked with these runs are read again.

@@ -620,11 +620,18 @@ core, which are timed on one clock in the scan modes, need no hold buffers.
 Each SRAM clock pin has a buffer of its own beside it, fed from the tree
 net that gives the lead of 20 to 30 ps, and the ECO stage sizes that buffer
 again on the extracted parasitics of the routed layout, so that one cell
-moves that branch alone. The registers behind the data inputs of each level
+moves that branch alone. The fast flavour's sizes step by up to 18 ps at
+an SRAM clock pin, so the ECO may also give a lead buffer the regular or
+low flavour of BUFx2 to BUFx5 (the lane of run lane-eco-10: 22.1 to
+28.3 ps). The registers behind the data inputs of each level
 are clocked on branches of their own, each a buffer at the centre of up to
 16 registers along the edge, fed from the tree net that brings them 8 ps
 ahead of the tree's mean arrival, and sized again in the ECO stage in the
-same way.
+same way. A branch is fed only from a net that the tree builder drove,
+never from the tree's root or the level's own trunk, whose every register
+it would slow. The ECO splits a group whose registers spread over more
+than 60 um, since its clock edge then exceeds the 60 ps that sign-off
+allows.
 
 Scan chains are stitched in placement order before the tree is built, and
 each segment between two lockup latches is put in a new order once the tree
@@ -672,14 +679,14 @@ Cell growth to the final layout              1.17              6,836 to 8,010 um
 Core less macros and halos                   14,875 um2        6,836 x 1.17 / 0.54
 Lane core                                    147.69 um square  rounded up to the row height
 Lane die                                     149.85 um square  1.08 um margin, 22,455 um2 (goal 22,500 um2)
-Standard cells, final                        7,760 um2         run lane-eco-7, 53,211 cells without taps and fill
-Utilization, project definition              52.2%             final cells over core less macros and halos
-Utilization, ``utilisation_pct``             about 64%         (7,760 + 6,224) / 21,812
+Standard cells, final                        7,802 um2         run lane-eco-10, 53,598 cells without taps and fill
+Utilization, project definition              52.5%             final cells over core less macros and halos
+Utilization, ``utilisation_pct``             64.3%             (7,741 + 6,224) / 21,812, sign-off's count
 ===========================================  ================  ============================================
 
 The growth was measured on a lane with 5,526 hold buffers. With the hold
-repair taken to its causes the final lane has 2,919, so the same growth now
-leaves it at 52.2%, inside the 50 to 55% band.
+repair taken to its causes the final lane has 3,301 (run lane-eco-10), so
+the same growth now leaves it at 52.5%, inside the 50 to 55% band.
 
 Utilization is defined as standard-cell area (taps, clock and repair buffers
 included, fill and decap excluded) over the core area less the macros and

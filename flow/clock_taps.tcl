@@ -310,6 +310,27 @@ proc build_sram_leads {sram_clocks lead} {
     return $report
 }
 
+# Nets that may feed a group's branch: the nets above its leaf that the tree builder drove
+# (clkbuf_* cells), never the tree's root or a net of the level's own trunk (clock_trunk_*,
+# clock_delay_*, clock_feed_*, clock_tap_* cells). A branch hung on such a net slows every
+# register below it, which the branch's own choice does not read: at the top of run cluster-cts-8
+# one group on core_clk and three on trunk nets made each later group's registers later again
+# (means 555 to 846 ps before their branches), the core tree's skew 389 ps and its hold -204.4 ps
+# at SS. With no such net above the leaf, the leaf itself is the only candidate.
+proc branch_candidates {leaf} {
+    set candidates {}
+    foreach net [lrange [tree_ancestors $leaf] 1 end] {
+        set output [$net getFirstOutput]
+        if {$output ne "NULL" && $output ne "" && [string match clkbuf_* [[$output getInst] getName]]} {
+            lappend candidates $net
+        }
+    }
+    if {![llength $candidates]} {
+        return [list $leaf]
+    }
+    return $candidates
+}
+
 # ----------------------------------------------------------------------------
 # Input port registers
 # ----------------------------------------------------------------------------
@@ -369,7 +390,7 @@ proc build_early_branches {patterns offset} {
                 dict incr leaves [[[$inst findITerm CLK] getNet] getName]
             }
             set leaf [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaves] 0]
-            set candidates [lrange [tree_ancestors [$block findNet $leaf]] 1 end]
+            set candidates [branch_candidates [$block findNet $leaf]]
 
             set buffer [new_branch_buffer clock_early_$index $x $y]
             set old_leaves {}

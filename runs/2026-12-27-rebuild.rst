@@ -126,9 +126,42 @@ shift of all eight chains, scan-input proof, layout figures) pass.
 4. Top, runs cluster-place-9 to cluster-eco-9
 =============================================
 
-The top is being rebuilt on the views of run lane-eco-10 by the same
-``make -j2 -k signoff`` (runs cluster-place-9 onward); its results are not
-yet in at this commit.
+The same ``make -j2 -k signoff`` rebuilt the top on the views of run
+lane-eco-10 (lane latency 218.2 ps at SS in the view). Synthesis,
+floorplan and placement ran clean (run cluster-place-9). The tree stage
+(run cluster-cts-8) balanced the trunk's branches to 544.5 to 560.5 ps
+against a target of 549.8 ps, and then broke it while it built the
+port-register branches: the core tree's registers spread from 484.3 to
+873.3 ps at SS (389.0 ps of skew), hold repair gave up at -204.4 ps at SS
+and -158.7 ps at FF with 2,793 endpoints failing (``RSZ-0064``), and the
+test-mode hold step stopped, since the fabric tree could not be delayed to
+a core tree whose mean had moved to 816 ps in scan capture. The stage
+failed, so the top has no routed layout at this commit, and the own checks
+that need it (flat timing, insertion and skew, the top's chains and scan
+shift, the exit simulations) did not run.
+
+Cause. The groups' means before their branches, in the tree stage's report,
+rose from 555.6 to 564.4 ps (groups 0 to 5) to 655 to 678 ps (groups 7 to
+9) and 748 to 846 ps (groups 10 to 16). Group 6 was fed from ``core_clk``,
+the tree's root, and groups 7 to 9 and 16 from the trunk's own nets
+(``clock_delay_12_out``, ``clock_delay_13_out``, ``clock_trunk_entry_out``);
+each such branch hangs its wire on a net that the whole core tree or a
+region hangs from, which slows every register below it, while the branch's
+choice reads only its own group. Each later group then found its registers
+later still and reached higher up the trunk. The earlier top rebuild (run
+cluster-cts-7) happened to choose nets of the local trees, within -10 to
++2 ps of the mean.
+
+Fix (commit after f2fb422, ``flow/clock_taps.tcl``, ``branch_candidates``):
+a group's branch may be fed only from nets that the tree builder drove
+(``clkbuf_*`` cells) above its leaf, never from the root or a net of the
+level's trunk. It changes an input of both levels' tree stages, so the next
+rebuild redoes the lane from its tree stage too; the lane's own branches
+were all on ``clknet_*`` nets in runs lane-cts-7 and lane-eco-10, but the
+root net ``clk`` was among its candidates, so whether the lane's choices
+stay the same is not known until that rebuild.
+
+TOP_CTS_FIX
 
 5. Hold buffers by class
 ========================
@@ -163,13 +196,25 @@ and branches that bring the port registers further ahead.
 6. Not run, or left open
 ========================
 
-- The top on the final lane: its stages, whole sign-off run and own checks
-  (flat timing, insertion and skew, chains, scan shift, MBIST and TAP exit
-  simulations) are not yet in.
-- The hand-off views (``make handoff``) and the layout picture of the top
-  are not yet made on the final layouts.
-- The lane's skew, 82.7 ps in sign-off's figures against 80 ps, is open
-  (``signoff/pending``).
-- Release 1.0 is not made: ``signoff run --release`` fails while
-  ``signoff/pending`` has rows, and the lane's ECO and the top were built at
-  commit f2fb422, after the clean-checkout run of commit 88762c8.
+- The top on the final lane: its tree stage failed (Section 4), so its
+  routing, ECO, GDS, whole sign-off run and own checks (flat timing in every
+  mode, insertion and skew across the hierarchy, chains and scan shift of
+  the top, MBIST and TAP exit simulations, hand-off views) did not run. The
+  SIGNOFF PASS of run cluster-eco-7 belongs to an earlier lane and outline.
+- The own checks that read the lane alone ran on run lane-eco-10 and pass:
+  chain check, scan shift of all eight chains, scan-input proof and layout
+  figures. The flat ones (clock insertion, SRAM lead and skew read flat)
+  need the top and did not run; the lane's SRAM leads are the ECO's own
+  reading and its skew is sign-off's figure.
+- ``make handoff-qev_lane`` wrote the lane's hand-off views from run
+  lane-eco-10, and each of its four SDC files read alone in a fresh
+  ``sta`` session at SS, TT and FF passed (12 sessions); the committed bad
+  inputs failed as expected. The top's hand-off was not written.
+- Release 1.0 is not made: the top is not signed off, ``signoff run
+  --release`` fails while ``signoff/pending`` has rows, and the lane's ECO
+  was built at commit f2fb422 after the clean-checkout run of commit
+  88762c8.
+- Causes found and left for the next rebuild: the global-route stage's
+  15 ps hold margin (1,027 shift-hop buffers), the 0 ps minimum input
+  delays against 10 ps of uncertainty (872 input-port buffers), and the
+  lane's skew (82.7 ps against 80 ps).

@@ -41,12 +41,18 @@ The run of that clean checkout, lane-eco-9, failed sign-off on one check,
 its edge reached 103.6 ps at TT against 60 ps. The ECO now splits such a
 branch, and gives the SRAM lead buffers a finer choice of sizes.
 
-The top is **not signed off** at this commit. It is being rebuilt on the
-lane of run lane-eco-10 (runs cluster-place-9 onward); the SIGNOFF PASS of
-run cluster-eco-7 belongs to an earlier outline and lane and no longer
-describes the design. Its whole sign-off run, flat timing, insertion and
-skew, chains, scan shift, exit simulations and hand-off views are not run
-on the final layouts at this commit.
+The top is **not signed off** at this commit. Its rebuild on the lane of
+run lane-eco-10 failed at the tree stage (run cluster-cts-8): the
+port-register branches were fed from the tree's root and the trunk's own
+nets, which slowed the whole core tree until its registers spread over
+389 ps and hold repair gave up at -204.4 ps. The branches may now be fed
+only from the nets that the tree builder drove (`flow/clock_taps.tcl`,
+`runs/2026-12-27-rebuild.rst`); that changes an input of both levels' tree
+stages, so the next rebuild redoes the lane from its tree stage and the top
+after it. The SIGNOFF PASS of run cluster-eco-7 belongs to an earlier
+outline and lane and no longer describes the design. The top's whole
+sign-off run, flat timing, insertion and skew, chains, scan shift, exit
+simulations and hand-off views are not run on a final layout.
 
 Closed, with its check passing in CI:
 
@@ -74,10 +80,13 @@ chains of 1,016 and 1,017 flops, a lockup latch at each end), the scan
 shift simulation of all eight chains and the scan-input proof.
 
 Open, each listed in `signoff/pending` with its figure: the top on the
-final lane (its whole sign-off run and own checks), the top's SRAM clock
-lead, and the lane's skew (82.7 ps in sign-off's figures against the
-specification's 80 ps). The release (`signoff run --release`) is not made,
-since open items remain.
+final lane (its tree stage, then its whole sign-off run and own checks),
+the top's SRAM clock lead, and the lane's skew (82.7 ps in sign-off's
+figures against the specification's 80 ps). Release 1.0 is not made: the
+top is not signed off, and `signoff run --release` fails while open items
+remain. The lane of record was built at commit f2fb422; at later commits the
+tree stage's branch choice has changed, so a rebuild from them redoes the
+lane from its tree stage.
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
@@ -99,7 +108,7 @@ Figures of run cluster-eco-7 belong to the earlier top and lane.
 | Lane setup and hold slack, sign-off | 0 | setup +17.0 ps at SS, hold +5.9 ps at FF, every mode | run lane-eco-10 |
 | Lane clock edge, sign-off | 60 ps | 44.7 ps | run lane-eco-10 |
 | Lane static IR drop | 0.6% of the 2.4% at workload power | 0.54% | sign-off `ir`, run lane-eco-10 |
-| Top setup and hold slack, sign-off | 0 | not run on the rebuilt top | |
+| Top setup and hold slack, sign-off | 0 | not run: the rebuilt top stopped at its tree stage (run cluster-cts-8) | |
 | Clock insertion from the cluster pin | at most 595 ps | not read on the rebuilt top (508.8 ps from clk and 561.2 ps from tck at SS on run cluster-eco-7) | `make clock-insertion` |
 | Skew within a lane | 80 ps | 82.7 ps in sign-off's figures (run lane-eco-10), over the limit (open) | sign-off `clocks` figures |
 | SRAM clock lead over its wrapper's registers | 20 to 30 ps | lane 22.1 to 28.3 ps on the ECO's extraction (run lane-eco-10), not yet read flat; top not read on the rebuilt top | `flow/eco.tcl`, `make clock-insertion` |
