@@ -55,8 +55,14 @@ proc delay_string {label iterm pins target} {
     set added {}
     set step  0.0
     set rounds 0
-    while {($mean < $target - 10.0 || $mean > $target) && $rounds < 40} {
+    # A string whose one buffer steps over the whole window (run cluster-cts-8 with the fixed
+    # branches: the TAP tree went from below the window to 714.2 ps against 713.5 ps and back,
+    # until the rounds ran out) settles on the nearer of the two states, within 10 ps of the mean.
+    set seen [dict create 0 $mean]
+    set settled 0
+    while {($mean < $target - 10.0 || $mean > $target) && $rounds < 40 && !$settled} {
         incr rounds
+        set next [expr {[llength $added] + 1}]
         if {$mean > $target} {
             set last [lindex $added end]
             set added [lrange $added 0 end-1]
@@ -66,8 +72,18 @@ proc delay_string {label iterm pins target} {
             odb::dbInst_destroy $last
             odb::dbNet_destroy $output
             $iterm connect $input
+            set count 1
+        } elseif {[dict exists $seen $next] && [dict get $seen $next] > $target} {
+            if {[dict get $seen $next] - $target >= $target - $mean} {
+                set settled 1
+                break
+            }
+            set count 1
+            set settled 1
         } else {
             set count [expr {$step > 0 ? max(1, int(0.6 * ($target - 5.0 - $mean) / $step)) : 1}]
+        }
+        if {$mean <= $target} {
             lassign [$iterm getAvgXY] ok x y
             for {set index 0} {$index < $count} {incr index} {
                 set name   test_delay_${label}_[llength $added]_$rounds
@@ -87,6 +103,7 @@ proc delay_string {label iterm pins target} {
         set before $mean
         estimate_parasitics -placement
         set mean [mean_of_pins $pins]
+        dict set seen [llength $added] $mean
         if {$mean > $before} {
             set step [expr {($mean - $before) / $count}]
         }
@@ -94,7 +111,7 @@ proc delay_string {label iterm pins target} {
             error "test balance: [llength $added] buffers moved the $label tree by [format %.1f [expr {$mean - $start}]] ps"
         }
     }
-    if {$mean < $target - 10.0 || $mean > $target} {
+    if {$settled ? abs($mean - $target) > 10.0 : ($mean < $target - 10.0 || $mean > $target)} {
         error "test balance: the $label tree's mean is [format %.1f $mean] ps against [format %.1f $target] ps after $rounds rounds"
     }
     return [format "%-7s %4d registers  mean %6.1f -> %6.1f ps against %6.1f ps  %3d delay buffers" \
