@@ -161,7 +161,47 @@ were all on ``clknet_*`` nets in runs lane-cts-7 and lane-eco-10, but the
 root net ``clk`` was among its candidates, so whether the lane's choices
 stay the same is not known until that rebuild.
 
-TOP_CTS_FIX
+The fixed tree stage (run cluster-cts-9, commits 80556ad and df013f0, run
+by its own commands in a scratch folder and then taken into the build
+folder, since ``make`` would also redo the lane's tree stage, whose input
+changed) fed every group from a ``clknet_*`` net below its region tap: the
+groups' means before their branches stayed at 555.6 to 576.5 ps and came
+to 532.4 to 554.4 ps against the tree's mean of 552.9 ps. Setup after the
+stage was +6.2 ps at SS and hold +9.5 ps at FF. The SRAM leads on placement
+parasitics were 25.1 ps (``u_collect``), 23.5 ps (``u_const``), 20.1 ps
+(``u_stage.u_ram_hi``) and 14.9 ps (``u_stage.u_ram_lo``, fed from
+``core_clk`` through a BUFx12f, the strongest size).
+
+Its test-mode step then stopped a second time: the TAP tree's delay string
+swung between a state below the 10 ps window and 714.2 ps against the core
+tree's 713.5 ps, one BUFx2 stepping over the whole window, until its 40
+rounds ran out. The string now settles on the nearer of the two states,
+within 10 ps of the core tree's mean (commit df013f0). Run again on the
+stage's database, the fabric tree took 30 delay buffers (263.5 to
+707.9 ps) and the TAP tree 25 (333.7 to 714.2 ps) against the core tree's
+713.5 ps in scan capture; capture hold before repair was -147.5 ps at SS,
+and after it +10.2 ps at SS and +3.3 ps at FF, shift +10.2 ps and +10.0 ps.
+
+The stage's hold buffers by class are listed in the table below, against
+the earlier top rebuilds.
+
+==========================================  ====================  ====================  ====================
+Stage                                       cluster-cts-6         cluster-cts-7         cluster-cts-9
+==========================================  ====================  ====================  ====================
+minimum input delay                         0 ps                  25 ps                 0 ps
+tree stage, flow constraints                3,934                 1,980                 3,121
+tree stage, scan capture and scan shift     6,383                 960 and 48            308 and 114
+total after the tree                        10,317                2,988                 3,543
+==========================================  ====================  ====================  ====================
+
+By start and end points (``make hold-classes-qev_cluster``, run
+cluster-cts-9): input port to register data 1,552 (strings of up to six on
+``col_data``), register to SRAM data or address 1,424 (mostly the staging
+macros' ``wd_in``, behind the 14.9 ps lead of ``u_stage.u_ram_lo``),
+register to register data 298, register to scan input 152 and the rest
+117. The specification's aim of a few hundred is not met: the column
+inputs count from 0 ps against registers that the test modes clock later
+than the reference, and the staging macros' lead is short.
 
 5. Hold buffers by class
 ========================

@@ -78,3 +78,4 @@ lane-eco-9,2026-12-27,88762c8,qev_lane,ECO and GDS,19.1,0,7.2,,0,7736,"7 hold bu
 lane-eco-10,2026-12-27,f2fb422,qev_lane,ECO and GDS,12.5,0,6.8,,0,,"from lane-route-6; clock_early_17 split (2 registers on clock_early_18); SRAM lead buffers BUFx5 L, BUFx2 SL, BUFx4 L, BUFx5 SL at 28.3, 22.4, 22.1 and 25.9 ps on the extraction; 53 hold buffers (3,301 in all)"
 cluster-place-9,2026-12-27,f2fb422,qev_cluster,detailed placement,,,,,,,"on the views of lane-eco-10 (lane latency 218.2 ps at SS); make -j2 -k signoff"
 cluster-cts-8,2026-12-27,f2fb422,qev_cluster,clock tree,11.2,0,-158.7,,,,"stage failed: port-register branches on the tree root and trunk nets spread the core tree over 389 ps (484.3 to 873.3 ps at SS); hold repair stopped at -204.4 ps at SS with 2,793 endpoints (RSZ-0064); the test-mode balance stopped after 40 rounds"
+cluster-cts-9,2026-12-27,df013f0,qev_cluster,clock tree,6.2,0,9.5,,,,"branches fed only from clknet nets (group means 532.4 to 554.4 ps against 552.9 ps); 3,121 hold buffers in the flow's constraints, then fabric and TAP strings of 30 and 25 buffers and 308 and 114 in scan capture and shift; SRAM leads 14.9 to 25.1 ps; run by its own commands in a scratch folder"

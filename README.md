@@ -48,8 +48,11 @@ nets, which slowed the whole core tree until its registers spread over
 389 ps and hold repair gave up at -204.4 ps. The branches may now be fed
 only from the nets that the tree builder drove (`flow/clock_taps.tcl`,
 `runs/2026-12-27-rebuild.rst`); that changes an input of both levels' tree
-stages, so the next rebuild redoes the lane from its tree stage and the top
-after it. The SIGNOFF PASS of run cluster-eco-7 belongs to an earlier
+stages, so a rebuild with `make` redoes the lane from its tree stage and
+the top after it. The top's fixed tree stage (run cluster-cts-9) balanced
+the branches within 21 ps of the core tree's mean, with setup +6.2 ps and
+hold +9.5 ps, and 3,543 hold buffers in all modes; its routing and ECO
+are under way at this commit. The SIGNOFF PASS of run cluster-eco-7 belongs to an earlier
 outline and lane and no longer describes the design. The top's whole
 sign-off run, flat timing, insertion and skew, chains, scan shift, exit
 simulations and hand-off views are not run on a final layout.
