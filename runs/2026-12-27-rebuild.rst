@@ -155,11 +155,15 @@ cluster-cts-7) happened to choose nets of the local trees, within -10 to
 Fix (commit after f2fb422, ``flow/clock_taps.tcl``, ``branch_candidates``):
 a group's branch may be fed only from nets that the tree builder drove
 (``clkbuf_*`` cells) above its leaf, never from the root or a net of the
-level's trunk. It changes an input of both levels' tree stages, so the next
-rebuild redoes the lane from its tree stage too; the lane's own branches
-were all on ``clknet_*`` nets in runs lane-cts-7 and lane-eco-10, but the
-root net ``clk`` was among its candidates, so whether the lane's choices
-stay the same is not known until that rebuild.
+level's trunk. It changes an input of both levels' tree stages. The lane's
+tree stage was therefore run again with it in a scratch folder: its report
+is identical to that of run lane-cts-7, and a dump of every instance with
+its master, place, orientation and connections differs only in the order
+in which the database lists two branch buffers (``clock_early_2`` and
+``clock_early_3``). The lane of run lane-eco-10 therefore stands for the
+fixed flow, with that one difference of order, which later stages may read
+in another order; ``make`` would still redo the lane from its tree stage,
+since an input's content changed.
 
 The fixed tree stage (run cluster-cts-9, commits 80556ad and df013f0, run
 by its own commands in a scratch folder and then taken into the build

@@ -48,8 +48,10 @@ nets, which slowed the whole core tree until its registers spread over
 389 ps and hold repair gave up at -204.4 ps. The branches may now be fed
 only from the nets that the tree builder drove (`flow/clock_taps.tcl`,
 `runs/2026-12-27-rebuild.rst`); that changes an input of both levels' tree
-stages, so a rebuild with `make` redoes the lane from its tree stage and
-the top after it. The top's fixed tree stage (run cluster-cts-9) balanced
+stages. The lane's tree stage run again with the fix gives the same
+instances, places and connections as run lane-cts-7 (two branch buffers
+listed in another order), so the lane of record stands, but a rebuild with
+`make` redoes the lane from its tree stage and the top after it. The top's fixed tree stage (run cluster-cts-9) balanced
 the branches within 21 ps of the core tree's mean, with setup +6.2 ps and
 hold +9.5 ps, and 3,543 hold buffers in all modes; its routing and ECO
 are under way at this commit. The SIGNOFF PASS of run cluster-eco-7 belongs to an earlier
