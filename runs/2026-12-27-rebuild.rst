@@ -207,6 +207,67 @@ register to register data 298, register to scan input 152 and the rest
 inputs count from 0 ps against registers that the test modes clock later
 than the reference, and the staging macros' lead is short.
 
+The top's later stages ran from that database by the commands that
+``make`` gives for them (``flow/route.mk``), at 10 threads, as listed in the
+table below.
+
+===================  ==========================================================================
+Run                  Result
+===================  ==========================================================================
+cluster-grt-8        1,863 more hold buffers at its 15 ps margin, 69 repair buffers; setup
+                     -19.6 ps at SS (TNS -104.5 ps), hold +14.0 ps at SS and +14.2 ps at FF; no
+                     antenna violation; 17 minutes
+cluster-route-8      8,064 violations after the first iteration, 0 at the end; setup +18.3 ps,
+                     hold -4.8 ps at FF; 28 minutes
+cluster-eco-9        functional pass: 33 hold buffers, setup +18.2 ps and hold +9.2 ps after
+                     routing; test-mode pass: capture hold -71.5 ps at SS before, 77 hold
+                     buffers, +6.2 ps at SS and +8.7 ps at FF after routing; check pass: setup
+                     +18.2 ps above its 15 ps margin, nothing changed; 5,539 hold buffers in all
+===================  ==========================================================================
+
+The ECO sized the SRAM lead buffers on the extracted parasitics to 27.8 ps
+(``u_collect``, BUFx5), 25.1 ps (``u_const``, BUFx10) and 22.0 ps
+(``u_stage.u_ram_hi``, BUFx12f). ``u_stage.u_ram_lo``, whose buffer the tree
+stage had fed from ``core_clk``, read 202.6 ps ahead on the routed root net,
+and its weakest offered size (BUFx2 R) still leads by 56.4 ps: the SRAM lead
+choice can take the root too, the same cause as the branches' of run
+cluster-cts-8, and is left for the next rebuild (DR-14).
+
+Sign-off of run cluster-eco-9 (``signoff run signoff/qev_cluster.toml -j 10
+--record``) passed ``slack`` (90 of 90 items), ``corners``, ``lvs``,
+``equiv``, ``gatesim``, ``bench``, ``mutants``, ``crossings``, ``power``,
+``grid``, ``placement`` and ``parasitics``, and failed ``electrical`` on one
+pin in every mode and corner: the input of ``clock_lead_3`` sees a 0.603 ns
+edge at SS (0.549 ns at TT, 0.522 ns at FF) against 0.32 ns, on the long
+root wire that the tree stage chose for it. SIGNOFF_REST
+
+The project's own checks of the final layouts (``make -k -j3 own-checks``)
+passed but one target:
+
+- flat timing, 48 of 48 items in four modes at SS and FF: setup +18.2 ps at
+  SS in the functional mode, worst hold +0.7 ps in scan capture at SS;
+- chain checks of both levels (cluster chains of 4,621 to 4,626 flops,
+  0.11%, 40 boundary crossings and 3 clock-tree changes with a lockup latch
+  each) and the scan shift of all chains (8,648 bits in the lane, 37,520 at
+  the top);
+- the scan-input proof and the layout figures (top SLVT 3.4%, channels 10.85
+  and 11.43 um, M1 to M7);
+- the MBIST exit run (done 5,273 cycles after the start, no macro failing),
+  the 20 planted faults and the TAP runs (IDCODE 0x1051E001, BYPASS, scan
+  mode);
+- ``clock-insertion`` fails: 599.1 ps from ``clk`` at SS against 595 ps
+  (latest at ``u_lane0/u_colbuf.ram_rdata[71]``, 642.0 ps), 632.5 ps from
+  ``tck`` in scan capture, skew 112.8 ps across the hierarchy against
+  100 ps, 82.4 ps within each lane against 80 ps (74.2 ps at FF), and SRAM
+  leads of 18.2 to 24.3 ps in the lanes and 19.6 to 43.5 ps at the top
+  against 20 to 30 ps.
+
+The lane's SRAM leads read 3 to 4 ps lower flat than on the ECO's own
+extraction (22.1 to 28.3 ps), so the ECO's target of 25 ps leaves too
+little room below; the tree in the lane reaches the registers over 82 ps,
+and with the top's trunk and its 100 ps budget, insertion and skew across
+the hierarchy follow from it. These are the next rebuild's work.
+
 5. Hold buffers by class
 ========================
 

@@ -22,11 +22,11 @@ east edges and the clock pin at the middle of the south edge.
 
 ![Top](runs/img/qev_cluster_final.png)
 
-The second picture is the top (`qev_cluster`) of run cluster-eco-7, on the
-earlier 146.61 um lane, drawn from its database: the four lanes in a 2 x 2
-array, the staging and constant SRAMs in the west strip, the result SRAM in
-the east strip, and the AHB-Lite slave, MBIST, TAP and clock entry in the
-south strip. It is replaced once the top on the final lane is built.
+The second picture is rendered the same way from the GDS of the top
+(`qev_cluster`, run cluster-eco-9), M1 to M9 drawn: the four lanes in a
+2 x 2 array, the staging and constant SRAMs in the west strip, the result
+SRAM in the east strip, the AHB-Lite slave, MBIST, TAP and clock entry in
+the south strip, and the M8 and M9 supply straps over the whole die.
 
 ## Status
 
@@ -34,30 +34,43 @@ The lane is **signed off**: the whole `signoff run` of run lane-eco-10
 (commit f2fb422) ends in SIGNOFF PASS, 28 checks passed and none failed.
 Its stages up to detailed routing (runs lane-place-6 to lane-route-6) were
 built by `make -j2 -k signoff` from a clean checkout and an empty build
-folder at commit 88762c8, whose stage inputs are those of f2fb422; its ECO,
-GDS and views (run lane-eco-10) at f2fb422 (`runs/2026-12-27-rebuild.rst`).
-The run of that clean checkout, lane-eco-9, failed sign-off on one check,
-`clocks`: one port-register clock branch gathered registers 100 um apart and
-its edge reached 103.6 ps at TT against 60 ps. The ECO now splits such a
-branch, and gives the SRAM lead buffers a finer choice of sizes.
+folder at commit 88762c8; its ECO, GDS and views (run lane-eco-10) at
+f2fb422 (`runs/2026-12-27-rebuild.rst`). The run of that clean checkout,
+lane-eco-9, failed sign-off on one check, `clocks`: one port-register clock
+branch gathered registers 100 um apart and its edge reached 103.6 ps at TT
+against 60 ps. The ECO now splits such a branch, and gives the SRAM lead
+buffers a finer choice of sizes.
 
-The top is **not signed off** at this commit. Its rebuild on the lane of
-run lane-eco-10 failed at the tree stage (run cluster-cts-8): the
-port-register branches were fed from the tree's root and the trunk's own
-nets, which slowed the whole core tree until its registers spread over
-389 ps and hold repair gave up at -204.4 ps. The branches may now be fed
-only from the nets that the tree builder drove (`flow/clock_taps.tcl`,
-`runs/2026-12-27-rebuild.rst`); that changes an input of both levels' tree
-stages. The lane's tree stage run again with the fix gives the same
-instances, places and connections as run lane-cts-7 (two branch buffers
-listed in another order), so the lane of record stands, but a rebuild with
-`make` redoes the lane from its tree stage and the top after it. The top's fixed tree stage (run cluster-cts-9) balanced
-the branches within 21 ps of the core tree's mean, with setup +6.2 ps and
-hold +9.5 ps, and 3,543 hold buffers in all modes; its routing and ECO
-are under way at this commit. The SIGNOFF PASS of run cluster-eco-7 belongs to an earlier
-outline and lane and no longer describes the design. The top's whole
-sign-off run, flat timing, insertion and skew, chains, scan shift, exit
-simulations and hand-off views are not run on a final layout.
+The top is **not signed off**. Its rebuild on the lane of run lane-eco-10
+first failed at the tree stage (run cluster-cts-8): the port-register
+branches were fed from the tree's root and the trunk's own nets, which
+slowed the whole core tree until its registers spread over 389 ps. The
+branches may now be fed only from nets that the tree builder drove, and
+the test-mode balance settles a delay string that one buffer steps across
+(commits 80556ad and df013f0). With both, the top was built to GDS (runs
+cluster-cts-9 to cluster-eco-9); its tree stage was run by its own commands
+and taken into the build folder, and its later stages by the commands that
+`flow/route.mk` gives, since `make` would also have redone the lane's tree
+stage, whose input changed. The lane's tree stage run again with the fix
+gives the same instances, places and connections as run lane-cts-7 (two
+branch buffers listed in another order), so its outputs were re-dated and
+the lane of record stands.
+
+The whole `signoff run` of the top (run cluster-eco-9) passes `slack` in
+every mode and corner (90 items), `lvs`, `equiv`, `gatesim`, `bench`,
+`mutants`, `crossings`, `power` and the rest that it read before this
+commit, and fails `electrical`: the SRAM lead buffer of `u_stage.u_ram_lo`,
+which the tree stage fed from the root net, sees a 0.603 ns edge at its
+input at SS against 0.32 ns. The own checks of the final layouts pass but
+one: flat timing in every mode at SS and FF (48 of 48, worst hold +0.7 ps
+in scan capture at SS), the chain checks and the scan shift of all chains
+of both levels (37,520 bits at the top), the scan-input proof, the layout
+figures, the MBIST exit run (all 20 macros, done 5,273 cycles after the
+start, none failing), the 20 planted faults and the TAP sequences.
+`make clock-insertion` fails: insertion 599.1 ps from `clk` at SS against
+595 ps, skew 112.8 ps across the hierarchy against 100 ps, 82.4 ps within
+each lane against 80 ps, and SRAM leads of 18.2 to 24.3 ps in the lanes and
+19.6 to 43.5 ps at the top against 20 to 30 ps.
 
 Closed, with its check passing in CI:
 
@@ -67,7 +80,7 @@ Closed, with its check passing in CI:
 - the RTL of both levels, hand-written, with `WORD_BITS` = 32
 - the lane and cluster benches, with both throughput goals met, the mutant
   bars and the coverage bar of both levels (survivors and their tests in
-  `runs/2026-12-27-benches.rst`)
+  `runs/2026-12-27-benches.rst` and `runs/2026-12-27-rebuild.rst`)
 - the four-state reset simulation
 - the constraints of all four modes at both levels, held to the locked
   limits by `signoff run --early`
@@ -78,24 +91,18 @@ Closed, with its check passing in CI:
   functional modes' one timing exception, the TAP sequence files
 - content-based rebuild of the stages (`tests/content_dates/run.sh`)
 
-Checked outside CI on the final lane (run lane-eco-10, by `make signoff`):
-the whole `signoff run` (SIGNOFF PASS), the layout figures (utilization
-52.5%, SLVT 4.1% of cells, routing layers M1 to M6), the chain check (8
-chains of 1,016 and 1,017 flops, a lockup latch at each end), the scan
-shift simulation of all eight chains and the scan-input proof.
-
-Open, each listed in `signoff/pending` with its figure: the top on the
-final lane (its tree stage, then its whole sign-off run and own checks),
-the top's SRAM clock lead, and the lane's skew (82.7 ps in sign-off's
-figures against the specification's 80 ps). Release 1.0 is not made: the
-top is not signed off, and `signoff run --release` fails while open items
-remain. The lane of record was built at commit f2fb422; at later commits the
-tree stage's branch choice has changed, so a rebuild from them redoes the
-lane from its tree stage.
+Open, each listed in `signoff/pending` with its figure: the top's
+`electrical` item, clock insertion, skew across the hierarchy and within
+the lane, the SRAM clock lead (DR-14), and release 1.0, which is not made:
+no `make signoff` has run from a clean checkout at one commit to the end,
+the top is not signed off, and `signoff run --release` fails while open
+items remain. The hand-off views of both levels were written by `make
+handoff` from runs lane-eco-10 and cluster-eco-9; the lane's SDC files
+were read alone at every corner and pass, the top's were not yet read
+alone (`doc/integration.rst`).
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
-Figures of run cluster-eco-7 belong to the earlier top and lane.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -105,19 +112,21 @@ Figures of run cluster-eco-7 belong to the earlier top and lane.
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 17 of 20 (run lane-eco-10), cluster 30 of 30 and 18 of 20 | `signoff run`, `runs/2026-12-27-benches.rst` |
 | Line and branch coverage | 90% | lane 100% and 100%, cluster 100% and 99.8% | `signoff run --only coverage` |
 | Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | run lane-eco-10 |
-| Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-place-8 |
+| Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-eco-9 |
 | Lane utilization, project definition | 54% (50 to 55%) | 52.5% final | figures script, run lane-eco-10 |
 | Lane hold buffers | | 3,301 final, 1,883 of them after the tree (5,526 in run lane-eco-3) | `make hold-classes-qev_lane`, run lane-eco-10 |
-| SLVT share | at most 28% | lane 4.1% (run lane-eco-10), top 2.4% (run cluster-eco-7) | figures script |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-10); cluster 4,621 to 4,626 (run cluster-eco-7) | chain check |
+| Top hold buffers | | 5,539 final, 3,543 of them after the tree in all modes (13,036 in run cluster-eco-7) | `make hold-classes-qev_cluster`, run cluster-eco-9 |
+| SLVT share | at most 28% | lane 4.1% (run lane-eco-10), top 3.4% (run cluster-eco-9) | figures script |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-10); cluster 4,621 to 4,626 (0.11%, run cluster-eco-9) | chain check |
 | Lane setup and hold slack, sign-off | 0 | setup +17.0 ps at SS, hold +5.9 ps at FF, every mode | run lane-eco-10 |
-| Lane clock edge, sign-off | 60 ps | 44.7 ps | run lane-eco-10 |
+| Top setup and hold slack | 0 | sign-off `slack` passes in every mode and corner; flat: setup +18.2 ps at SS, hold +0.7 ps (scan capture, SS) | run cluster-eco-9, `make flat-timing` |
+| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 44.7 ps; top 603 ps at the input of one SRAM lead buffer (open) | runs lane-eco-10 and cluster-eco-9 |
 | Lane static IR drop | 0.6% of the 2.4% at workload power | 0.54% | sign-off `ir`, run lane-eco-10 |
-| Top setup and hold slack, sign-off | 0 | not run: the rebuilt top stopped at its tree stage (run cluster-cts-8) | |
-| Clock insertion from the cluster pin | at most 595 ps | not read on the rebuilt top (508.8 ps from clk and 561.2 ps from tck at SS on run cluster-eco-7) | `make clock-insertion` |
-| Skew within a lane | 80 ps | 82.7 ps in sign-off's figures (run lane-eco-10), over the limit (open) | sign-off `clocks` figures |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lane 22.1 to 28.3 ps on the ECO's extraction (run lane-eco-10), not yet read flat; top not read on the rebuilt top | `flow/eco.tcl`, `make clock-insertion` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists of run cluster-eco-7; not run on the rebuilt top | `make exit-mbist` |
+| Clock insertion from the cluster pin | at most 595 ps | 599.1 ps from clk at SS (open), 423.7 ps at FF | `make clock-insertion`, run cluster-eco-9 |
+| Skew across the hierarchy | 100 ps | 112.8 ps at SS (open) | `make clock-insertion`, run cluster-eco-9 |
+| Skew within a lane | 80 ps | 82.4 ps at SS, flat (open); 74.2 ps at FF | `make clock-insertion`, run cluster-eco-9 |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 18.2 to 24.3 ps, top 19.6 to 43.5 ps, flat at SS (open, DR-14) | `make clock-insertion`, run cluster-eco-9 |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag | `make exit-mbist exit-mbist-fault`, run cluster-eco-9 |
 
 `WORD_BITS` is 32. The lane synthesizes to about 48,000 cells, nearly twice
 the 26,000 of the estimate, because Yosys maps the 256-bit datapaths to small
