@@ -13,14 +13,13 @@ M8 and M9 from bumps. This document gives what is needed to place, supply,
 clock, constrain and test the block. Ports, registers and transfer rules are
 specified in "QEV Cluster Interface" and are not repeated here.
 
-Every figure below names the run it was measured on. The lane's hand-off
-files were written from the final database of run lane-eco-10, which ends
-in SIGNOFF PASS, and the lane's figures below are read from it. The top's
-were written from run cluster-eco-7, on an earlier 146.61 um lane and a
-422.874 x 336.690 um outline; the top on the final lane (429.57 x
-342.90 um, Section 5.1) is not yet built to a routed layout, so the top's
-figures stay those of run cluster-eco-7 until ``make handoff`` is run on it
-and they are read again.
+Every figure below names the run it was measured on. The hand-off files
+of both levels were written by ``make handoff`` from the final databases of
+runs lane-eco-10 and cluster-eco-9, and each level's four SDC files read
+alone at SS, TT and FF pass. The lane ends in SIGNOFF PASS; the top does
+not (Section 8). Figures of run cluster-eco-7 below belong to an earlier
+146.61 um lane and a 422.874 x 336.690 um outline; they are not yet read
+again on run cluster-eco-9.
 
 1. Outline and Pins
 ===================
@@ -431,16 +430,17 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 The lane of run lane-eco-10 ends in SIGNOFF PASS. The items below remain
 open.
 
-* The top on the final lane is not built to a routed layout: its tree
-  stage (run cluster-cts-8) fed port-register branches from the trunk and
-  stopped on hold (``runs/2026-12-27-rebuild.rst``). Its hand-off files,
-  sign-off run and exit simulations on the final layout are not yet made;
-  the top's files and figures here are those of run cluster-eco-7.
-* The SRAM clock lead over the wrapper registers reads 22.1 to 28.3 ps in
-  the lane on the ECO's extraction (run lane-eco-10), within 20 to 30 ps; it
-  is not yet read flat, and the top's is not read on a final layout.
-* The lane's clock skew is 82.7 ps in sign-off's figures (run lane-eco-10),
-  against the 80 ps of the specification.
+* The top of run cluster-eco-9 is not signed off: sign-off's
+  ``electrical`` check fails on the input of one SRAM lead buffer, and
+  clock insertion from ``clk`` reads 599.1 ps at SS against 595 ps and
+  skew across the hierarchy 112.8 ps against 100 ps
+  (``runs/2026-12-27-rebuild.rst``). Its MBIST, planted-fault and TAP exit
+  runs and the scan shift of all chains pass on its final netlists.
+* The SRAM clock lead over the wrapper registers reads 18.2 to 24.3 ps in
+  the lanes and 19.6 to 43.5 ps at the top, flat at SS (run cluster-eco-9),
+  against 20 to 30 ps. Hold at the SRAM inputs passes at FF in every mode.
+* The lanes' clock skew is 82.4 ps flat at SS against the 80 ps of the
+  specification.
 * The SRAM timing and power rest on the kit's typical-only abstracts, so
   every figure that includes them is an estimate.
 * The IDCODE is 0x1051E001. Its manufacturer field (bits 11:1) is a

@@ -97,9 +97,9 @@ the lane, the SRAM clock lead (DR-14), and release 1.0, which is not made:
 no `make signoff` has run from a clean checkout at one commit to the end,
 the top is not signed off, and `signoff run --release` fails while open
 items remain. The hand-off views of both levels were written by `make
-handoff` from runs lane-eco-10 and cluster-eco-9; the lane's SDC files
-were read alone at every corner and pass, the top's were not yet read
-alone (`doc/integration.rst`).
+handoff` from runs lane-eco-10 and cluster-eco-9, and each level's four
+SDC files read alone in a plain timer session at SS, TT and FF pass (24
+sessions, `make check-handoff-sdc`; `doc/integration.rst`).
 
 The table below gives the targets against the measured results. Each figure
 names the run it comes from, and `runs/runs.csv` gives the commit of each run.
