@@ -239,7 +239,12 @@ Sign-off of run cluster-eco-9 (``signoff run signoff/qev_cluster.toml -j 10
 ``grid``, ``placement`` and ``parasitics``, and failed ``electrical`` on one
 pin in every mode and corner: the input of ``clock_lead_3`` sees a 0.603 ns
 edge at SS (0.549 ns at TT, 0.522 ns at FF) against 0.32 ns, on the long
-root wire that the tree stage chose for it. SIGNOFF_REST
+root wire that the tree stage chose for it. It also failed ``ir``: VDD drops
+1.91% at ``u_lane2`` (135.4, 266.7 um), 13.4 mV, against the top's share of
+1.8% at the workload power; VSS passes. It passed ``drc``, ``levels``,
+``macros``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` too, and
+ended in SIGNOFF FAIL with 27 checks passed and ``ir`` and ``electrical``
+failed, both now listed in ``signoff/pending``.
 
 The project's own checks of the final layouts (``make -k -j3 own-checks``)
 passed but one target:
@@ -301,25 +306,26 @@ and branches that bring the port registers further ahead.
 6. Not run, or left open
 ========================
 
-- The top on the final lane: its tree stage failed (Section 4), so its
-  routing, ECO, GDS, whole sign-off run and own checks (flat timing in every
-  mode, insertion and skew across the hierarchy, chains and scan shift of
-  the top, MBIST and TAP exit simulations, hand-off views) did not run. The
-  SIGNOFF PASS of run cluster-eco-7 belongs to an earlier lane and outline.
-- The own checks that read the lane alone ran on run lane-eco-10 and pass:
-  chain check, scan shift of all eight chains, scan-input proof and layout
-  figures. The flat ones (clock insertion, SRAM lead and skew read flat)
-  need the top and did not run; the lane's SRAM leads are the ECO's own
-  reading and its skew is sign-off's figure.
-- ``make handoff-qev_lane`` wrote the lane's hand-off views from run
-  lane-eco-10, and each of its four SDC files read alone in a fresh
-  ``sta`` session at SS, TT and FF passed (12 sessions); the committed bad
-  inputs failed as expected. The top's hand-off was not written.
-- Release 1.0 is not made: the top is not signed off, ``signoff run
-  --release`` fails while ``signoff/pending`` has rows, and the lane's ECO
-  was built at commit f2fb422 after the clean-checkout run of commit
-  88762c8.
-- Causes found and left for the next rebuild: the global-route stage's
-  15 ps hold margin (1,027 shift-hop buffers), the 0 ps minimum input
-  delays against 10 ps of uncertainty (872 input-port buffers), and the
-  lane's skew (82.7 ps against 80 ps).
+- The top is not signed off: sign-off of run cluster-eco-9 fails ``ir``
+  (VDD 1.91% at ``u_lane2`` against 1.8%) and ``electrical`` (one SRAM lead
+  buffer's input at 0.603 ns), and ``make clock-insertion`` fails on
+  insertion (599.1 ps), skew across the hierarchy (112.8 ps), skew within
+  the lanes (82.4 ps) and the SRAM leads. Each is in ``signoff/pending``.
+- The top's tree stage was run by its own commands and its later stages by
+  the commands of ``flow/route.mk``, not by ``make``; the lane's outputs
+  were re-dated after its tree stage, run again with the changed branch
+  choice, gave the same design. No ``make signoff`` has run from a clean
+  checkout at one commit to its end, so release 1.0 is not made, and
+  ``signoff run --release`` was not run, since open items remain.
+- ``make handoff`` wrote both levels' views from runs lane-eco-10 and
+  cluster-eco-9, and each level's SDC files read alone at SS, TT and FF
+  pass (24 sessions); the committed bad inputs fail as expected. The
+  integration notes' figures of the top are still those of run
+  cluster-eco-7 where so marked.
+- Causes found and left for the next rebuild: the SRAM lead choice, which
+  can still take the tree's root (``u_stage.u_ram_lo``); the top's VDD bump
+  feed near ``u_lane2``; the global-route stage's 15 ps hold margin (1,027
+  more shift-hop buffers in the lane, 1,863 more at the top); the 0 ps
+  minimum input delays against 10 ps of uncertainty (872 input-port
+  buffers in the lane, 1,635 at the top); and the lane tree's 82 ps spread,
+  which with the top's trunk sets insertion and skew across the hierarchy.

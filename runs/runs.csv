@@ -81,4 +81,4 @@ cluster-cts-8,2026-12-27,f2fb422,qev_cluster,clock tree,11.2,0,-158.7,,,,"stage 
 cluster-cts-9,2026-12-27,df013f0,qev_cluster,clock tree,6.2,0,9.5,,,,"branches fed only from clknet nets (group means 532.4 to 554.4 ps against 552.9 ps); 3,121 hold buffers in the flow's constraints, then fabric and TAP strings of 30 and 25 buffers and 308 and 114 in scan capture and shift; SRAM leads 14.9 to 25.1 ps; run by its own commands in a scratch folder"
 cluster-grt-8,2026-12-27,df013f0,qev_cluster,global route,-19.6,-104.5,14.0,0,,,"1,863 hold buffers at its 15 ps margin; 69 repair buffers; 0 antenna violations"
 cluster-route-8,2026-12-27,df013f0,qev_cluster,detailed route,18.3,0,-4.8,,0,,"8,064 violations after the first iteration, 0 at the end"
-cluster-eco-9,2026-12-27,df013f0,qev_cluster,ECO and GDS,18.2,0,9.2,,0,,"33 hold buffers (func), 77 (test modes), 5,539 in all; SRAM leads 22.0 to 27.8 ps but u_stage.u_ram_lo 56.4 ps (fed from core_clk); sign-off: slack passes, electrical fails (0.603 ns edge at clock_lead_3/A); flat: setup +18.2 ps, hold +0.7 ps; insertion 599.1 ps and skew 112.8 ps at SS"
+cluster-eco-9,2026-12-27,df013f0,qev_cluster,ECO and GDS,18.2,0,9.2,,0,,"33 hold buffers (func), 77 (test modes), 5,539 in all; SRAM leads 22.0 to 27.8 ps but u_stage.u_ram_lo 56.4 ps (fed from core_clk); sign-off: slack passes, electrical fails (0.603 ns edge at clock_lead_3/A); flat: setup +18.2 ps, hold +0.7 ps; insertion 599.1 ps and skew 112.8 ps at SS; sign-off FAIL on ir (VDD 1.91% at u_lane2) and electrical, 27 checks passed"

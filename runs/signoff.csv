@@ -1,18 +1,18 @@
 name,figure,value
 qev_cluster,bench_cycles_per_point,942
-qev_cluster,cell_area_um2,4119.87
-qev_cluster,core_area_um2,140741
-qev_cluster,die_area_um2,142377
-qev_cluster,excepted_endpoints,774
+qev_cluster,cell_area_um2,3572.81
+qev_cluster,core_area_um2,145636
+qev_cluster,die_area_um2,147300
+qev_cluster,excepted_endpoints,780
 qev_cluster,exceptions,31
-qev_cluster,hold_slack_ns,0.019089
+qev_cluster,hold_slack_ns,0.000768
 qev_cluster,max_delays_ns,23.176
 qev_cluster,period_ns,1.176
-qev_cluster,power_mw,212.973
-qev_cluster,setup_slack_ns,0.042525
+qev_cluster,power_mw,214.781
+qev_cluster,setup_slack_ns,0.018171
 qev_cluster,synth_cells,19140
-qev_cluster,timed_endpoints,47442
-qev_cluster,wire_length_um,347004
+qev_cluster,timed_endpoints,47448
+qev_cluster,wire_length_um,341257
 qev_lane,bench_cycles_per_product,144
 qev_lane,cell_area_um2,7740.81
 qev_lane,core_area_um2,21812.3

@@ -56,12 +56,13 @@ gives the same instances, places and connections as run lane-cts-7 (two
 branch buffers listed in another order), so its outputs were re-dated and
 the lane of record stands.
 
-The whole `signoff run` of the top (run cluster-eco-9) passes `slack` in
-every mode and corner (90 items), `lvs`, `equiv`, `gatesim`, `bench`,
-`mutants`, `crossings`, `power` and the rest that it read before this
-commit, and fails `electrical`: the SRAM lead buffer of `u_stage.u_ram_lo`,
-which the tree stage fed from the root net, sees a 0.603 ns edge at its
-input at SS against 0.32 ns. The own checks of the final layouts pass but
+The whole `signoff run` of the top (run cluster-eco-9) ends in SIGNOFF
+FAIL: 27 checks pass, among them `slack` in every mode and corner (90
+items), `drc`, `lvs`, `equiv`, `gatesim`, `levels`, `clocks`, `bench` and
+`mutants`, and two fail, both listed in `signoff/pending`: `electrical`,
+since the SRAM lead buffer of `u_stage.u_ram_lo`, which the tree stage fed
+from the root net, sees a 0.603 ns edge at its input at SS against 0.32 ns,
+and `ir`, VDD dropping 1.91% at `u_lane2` against the top's 1.8% share. The own checks of the final layouts pass but
 one: flat timing in every mode at SS and FF (48 of 48, worst hold +0.7 ps
 in scan capture at SS), the chain checks and the scan shift of all chains
 of both levels (37,520 bits at the top), the scan-input proof, the layout
@@ -92,7 +93,7 @@ Closed, with its check passing in CI:
 - content-based rebuild of the stages (`tests/content_dates/run.sh`)
 
 Open, each listed in `signoff/pending` with its figure: the top's
-`electrical` item, clock insertion, skew across the hierarchy and within
+`electrical` and `ir` items, clock insertion, skew across the hierarchy and within
 the lane, the SRAM clock lead (DR-14), and release 1.0, which is not made:
 no `make signoff` has run from a clean checkout at one commit to the end,
 the top is not signed off, and `signoff run --release` fails while open
@@ -121,7 +122,7 @@ names the run it comes from, and `runs/runs.csv` gives the commit of each run.
 | Lane setup and hold slack, sign-off | 0 | setup +17.0 ps at SS, hold +5.9 ps at FF, every mode | run lane-eco-10 |
 | Top setup and hold slack | 0 | sign-off `slack` passes in every mode and corner; flat: setup +18.2 ps at SS, hold +0.7 ps (scan capture, SS) | run cluster-eco-9, `make flat-timing` |
 | Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 44.7 ps; top 603 ps at the input of one SRAM lead buffer (open) | runs lane-eco-10 and cluster-eco-9 |
-| Lane static IR drop | 0.6% of the 2.4% at workload power | 0.54% | sign-off `ir`, run lane-eco-10 |
+| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane 0.54% (run lane-eco-10); top VDD 1.91% at u_lane2 (open), VSS within (run cluster-eco-9) | sign-off `ir` |
 | Clock insertion from the cluster pin | at most 595 ps | 599.1 ps from clk at SS (open), 423.7 ps at FF | `make clock-insertion`, run cluster-eco-9 |
 | Skew across the hierarchy | 100 ps | 112.8 ps at SS (open) | `make clock-insertion`, run cluster-eco-9 |
 | Skew within a lane | 80 ps | 82.4 ps at SS, flat (open); 74.2 ps at FF | `make clock-insertion`, run cluster-eco-9 |
