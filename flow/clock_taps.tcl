@@ -242,7 +242,10 @@ proc new_branch_buffer {name x y} {
 
 # Each macro's clock pin gets a buffer beside it, fed from the tree net on the path to the leaf
 # buffer nearest the macro, or from one of the four nets of the same tree nearest it within 25 um,
-# that brings its clock closest to 25 ps ahead of the mean of its wrapper's registers. The macro has only a typical
+# that brings its clock closest to 25 ps ahead of the mean of its wrapper's registers. Only nets
+# that the tree builder drove (clkbuf_* cells) qualify, as for the port-register branches below:
+# the top's u_stage.u_ram_lo lead took the root net core_clk in run cluster-cts-9, whose edge at
+# the lead buffer's input read 0.603 ns at SS at sign-off against 0.32 ns (run cluster-eco-9). The macro has only a typical
 # view with 50 ps of hold, and the wrapper registers have setup slack to give.
 proc sram_wrapper_pins {inst} {
     set wrapper [regsub {\.u_macro$} [$inst getName] ""]
@@ -281,14 +284,22 @@ proc build_sram_leads {sram_clocks lead} {
             }
         }
         set leaf [[[$nearest getInst] findITerm A] getNet]
-        set candidates [tree_ancestors $leaf]
+        set ancestors [tree_ancestors $leaf]
+        set candidates {}
+        foreach net $ancestors {
+            if {[builder_net $net]} {
+                lappend candidates $net
+            }
+        }
+        if {![llength $candidates]} {
+            set candidates [list $leaf]
+        }
         set reach [expr {25.0 * [$block getDbUnitsPerMicron]}]
         set root [tree_root $leaf]
         set nearby {}
         foreach other [$block getNets] {
-            if {[$other getSigType] ne "CLOCK" || $other in $candidates} continue
+            if {[$other getSigType] ne "CLOCK" || $other in $ancestors || ![builder_net $other]} continue
             set output [$other getFirstOutput]
-            if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
             set distance [expr {abs([lindex [$output getAvgXY] 1] - $macro_x) + abs([lindex [$output getAvgXY] 2] - $macro_y)}]
             if {$distance <= $reach && [tree_root $other] eq $root} {
                 lappend nearby [list $distance $other]
@@ -317,11 +328,15 @@ proc build_sram_leads {sram_clocks lead} {
 # one group on core_clk and three on trunk nets made each later group's registers later again
 # (means 555 to 846 ps before their branches), the core tree's skew 389 ps and its hold -204.4 ps
 # at SS. With no such net above the leaf, the leaf itself is the only candidate.
+proc builder_net {net} {
+    set output [$net getFirstOutput]
+    return [expr {$output ne "NULL" && $output ne "" && [string match clkbuf_* [[$output getInst] getName]]}]
+}
+
 proc branch_candidates {leaf} {
     set candidates {}
     foreach net [lrange [tree_ancestors $leaf] 1 end] {
-        set output [$net getFirstOutput]
-        if {$output ne "NULL" && $output ne "" && [string match clkbuf_* [[$output getInst] getName]]} {
+        if {[builder_net $net]} {
             lappend candidates $net
         }
     }

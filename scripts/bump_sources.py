@@ -10,9 +10,13 @@ more easily along a strap than across straps: with the two rails' arrays offset 
 directions, VDD had a bump column 2.5 um from the centre of u_lane3 and read 1.37%, while VSS,
 whose columns passed 22.5 and 27.5 um from it, read 2.08% (run cluster-eco-4; limit 1.8%).
 VSS bumps therefore stand on the VSS strap column, and in the row, that come nearest every lane
-centre; VDD bumps stand on the VDD strap 5 um east of them and 25 um north, so the two rails'
-pads are 25.5 um apart centre to centre. With the lanes of run cluster-place-7 (VSS 7.5 um from
-every centre in x and 4.2 um in y) run cluster-eco-7 read VSS 1.54% and VDD 1.37%.
+centre; VDD bumps stood on the VDD strap 5 um east of them and 25 um north, so the two rails'
+pads were 25.5 um apart centre to centre. With the lanes of run cluster-place-7 (VSS 7.5 um from
+every centre in x and 4.2 um in y) run cluster-eco-7 read VSS 1.54% and VDD 1.37%. With the lanes
+of run cluster-place-9, that VDD column passed 13.2 um from the centres of u_lane0 and u_lane2 and
+2.5 um from the others, and run cluster-eco-9 read VDD 1.91% at u_lane2, 1.67% at u_lane0 and
+1.10 to 1.33% at the others (VSS, 8.2 and 2.5 um away, 1.12 to 1.45%). VDD's column is now chosen
+like VSS's, among the VDD straps, nearest every lane centre, still 25 um north of VSS.
 
 The strap positions follow flow/qev_cluster/pdn.tcl, as pdngen draws them: the centre line of the
 first M9 strap, of VSS, lies the offset east of the core's west edge, and each rail has a 1.8 um
@@ -66,7 +70,13 @@ def block(core, lanes):
     vss_row = min(rows, key=lambda r: max(nearest(y, r) for _, y in centres))
     print(f"VSS column {vss_x:.2f} um, within {max(nearest(x, vss_x) for x, _ in centres):.1f} um of every lane centre; "
           f"row {vss_row:.1f} um, within {max(nearest(y, vss_row) for _, y in centres):.1f} um", file=sys.stderr)
-    first = {"VSS": (vss_x, vss_row), "VDD": (vss_x + RAIL_STEP, vss_row + VDD_ROW_SHIFT)}
+    # VDD's column is chosen the same way among its own straps; its row stays 25 um north of VSS's,
+    # so that the pads of any two columns stand at least 25 um apart
+    vdd_columns = [c + RAIL_STEP for c in columns]
+    vdd_x = min(vdd_columns, key=lambda c: max(nearest(x, c) for x, _ in centres))
+    print(f"VDD column {vdd_x:.2f} um, within {max(nearest(x, vdd_x) for x, _ in centres):.1f} um of every lane centre",
+          file=sys.stderr)
+    first = {"VSS": (vss_x, vss_row), "VDD": (vdd_x, vss_row + VDD_ROW_SHIFT)}
     lines = [BEGIN]
     for net in ("VDD", "VSS"):
         first_x, first_y = first[net]
