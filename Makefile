@@ -10,6 +10,7 @@ SHELL          := /bin/bash
 
 THREADS        ?= 8
 SIGNOFF_JOBS   ?= 6
+SIGNOFF_JOBS_TOP ?= 12
 BUILD          ?= build
 PLATFORM       ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB        := $(BUILD)/kit/lib
@@ -172,14 +173,15 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on the lane and then the top, and the project's own
-# checks of the final layouts, the command on SIGNOFF_JOBS cores so that it runs beside the top's
-# stages under make -j2 without taking every core. The command exits 0 for SIGNOFF PASS and OPEN, and the top's run
+# checks of the final layouts, the lane's command on SIGNOFF_JOBS cores so that it runs beside the
+# top's stages under make -j2 without taking every core, and the top's, which runs once every stage
+# is done, on SIGNOFF_JOBS_TOP. The command exits 0 for SIGNOFF PASS and OPEN, and the top's run
 # reads the lane's from build/signoff. Each run writes its figures to runs/signoff.csv.
 signoff-qev_lane: $(BUILD)/qev_lane/9_final.gds $(BUILD)/qev_lane/1_synth.v
 	signoff run signoff/qev_lane.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-qev_cluster: $(BUILD)/qev_cluster/9_final.gds $(BUILD)/qev_cluster/1_synth.v $(BUILD)/qev_lane/views/done signoff-qev_lane
-	signoff run signoff/qev_cluster.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/qev_cluster.toml -j $(SIGNOFF_JOBS_TOP) --record
 
 # The functional-mode false path through the lanes' scan inputs, proven on the lane's final netlist,
 # and the proof seen to fail on its bad inputs
