@@ -23,10 +23,14 @@
 # that already has one against another clock.
 
 #
-# A third pass (ECO_PASS = check) reads the flow's constraints again on the test pass's result and
-# repairs setup where the test modes' hold buffers took the functional margin: in run
-# cluster-eco-7 they took 28 ps on the res_ready input path (+70.7 to +42.5 ps at sign-off).
-# Where no setup path is below the margin, it changes nothing.
+# A last pass (ECO_PASS = check), at every level, reads the flow's constraints again on the result
+# of the passes before it, on the parasitics extracted after their routing. It repairs setup where
+# the test modes' hold buffers took the functional margin: in run cluster-eco-7 they took 28 ps on
+# the res_ready input path (+70.7 to +42.5 ps at sign-off). It repairs hold where the first
+# pass's rerouting took it below ECO_CHECK_HOLD_PS (5 ps) at SS or FF: the first pass repairs on
+# the parasitics it has, estimates for its new cells' nets, and after rerouting 1,100 nets the
+# lane's hold at FF fell from +10.0 to -0.7 ps on a shift hop into dsp_out_data_reg[71]
+# (run lane-eco-11). Where setup and hold are both above those bounds, it changes nothing.
 
 source flow/settings.tcl
 source flow/clock_taps.tcl
@@ -93,8 +97,11 @@ proc slack_line {when} {
 }
 note [slack_line "before:"]
 set setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
-if {$pass eq "check" && [sta::worst_slack -corner slow -max] >= $setup_margin} {
-    note "functional setup at SS is above the $setup_margin ps margin: nothing to repair"
+set hold_floor   [env_or ECO_CHECK_HOLD_PS 5]
+set setup_low [expr {[sta::worst_slack -corner slow -max] < $setup_margin}]
+set hold_low  [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < $hold_floor}]
+if {$pass eq "check" && !$setup_low && !$hold_low} {
+    note "functional setup at SS is above the $setup_margin ps margin and hold above $hold_floor ps at SS and FF: nothing to repair"
     close $report
     exit
 }
@@ -268,7 +275,12 @@ if {$pass eq "func"} {
         note [slack_line "[file rootname [file tail $sdc]] repaired:"]
     }
 } else {
-    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    if {$setup_low} {
+        repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    }
+    if {$hold_low} {
+        repair_hold [env_or HOLD_MARGIN_PS 10]
+    }
 }
 note [slack_line "after repair:"]
 

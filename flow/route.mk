@@ -25,14 +25,15 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/8_global_route.odb flow/route_detail.tcl $$(c
 
 # ECO on the routed database: slew, setup and hold repair on the extracted parasitics, and the
 # cells around the router's last violations spread and their nets routed again; where the level
-# names test-mode constraints, a second pass repairs hold in those modes and a third repairs
-# functional setup where that repair took its margin
+# names test-mode constraints, a second pass repairs hold in those modes; a last pass, at every
+# level, repairs functional setup and hold where the passes before it left them short once their
+# nets were routed again
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl flow/clock_taps.tcl $$(call constraints_of,$$*) $(stage_common)
 	$(call run_openroad,flow/eco.tcl)
 	$(if $(strip $(TEST_HOLD_SDCS_$*)),$(call openroad_env,$*) ECO_PASS=test openroad -no_init -no_splash -exit \
 	    -threads $(THREADS) flow/eco.tcl > $(@D)/logs/8_eco_test.log 2>&1)
-	$(if $(strip $(TEST_HOLD_SDCS_$*)),$(call openroad_env,$*) ECO_PASS=check openroad -no_init -no_splash -exit \
-	    -threads $(THREADS) flow/eco.tcl > $(@D)/logs/8_eco_check.log 2>&1)
+	$(call openroad_env,$*) ECO_PASS=check openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) flow/eco.tcl > $(@D)/logs/8_eco_check.log 2>&1
 
 # 9 Filler and final database
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/finish.tcl $(stage_common)
