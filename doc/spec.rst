@@ -622,8 +622,8 @@ net that gives the lead of 20 to 30 ps, and the ECO stage sizes that buffer
 again on the extracted parasitics of the routed layout, so that one cell
 moves that branch alone. The fast flavour's sizes step by up to 18 ps at
 an SRAM clock pin, so the ECO may also give a lead buffer the regular or
-low flavour of BUFx2 to BUFx5 (the lane of run lane-eco-10: 22.1 to
-28.3 ps). The registers behind the data inputs of each level
+low flavour of BUFx2 to BUFx5 (the lane of run lane-eco-12: 21.4 to
+28.3 ps on the ECO's extraction). The registers behind the data inputs of each level
 are clocked on branches of their own, each a buffer at the centre of up to
 16 registers along the edge, fed from the tree net that brings them 8 ps
 ahead of the tree's mean arrival, and sized again in the ECO stage in the
@@ -641,7 +641,8 @@ skew, so its hold slack at FF is the flop's clock-to-QN less the scan
 input's hold time and the 10 ps uncertainty, about 16 ps, and it needs no
 hold buffer. Hold is repaired to 10 ps at both corners after the tree and
 again on the routed layout, since a level's hold read flat at the top was
-up to 6 ps worse than alone.
+up to 6 ps worse than alone; the ECO's last pass repairs it once more on the
+extraction after its own rerouting where that left less than 5 ps.
 
 9.1 Port timing
 ---------------
@@ -679,13 +680,13 @@ Cell growth to the final layout              1.17              6,836 to 8,010 um
 Core less macros and halos                   14,875 um2        6,836 x 1.17 / 0.54
 Lane core                                    147.69 um square  rounded up to the row height
 Lane die                                     149.85 um square  1.08 um margin, 22,455 um2 (goal 22,500 um2)
-Standard cells, final                        7,802 um2         run lane-eco-10, 53,598 cells without taps and fill
+Standard cells, final                        7,807 um2         run lane-eco-12, 53,644 cells without taps and fill
 Utilization, project definition              52.5%             final cells over core less macros and halos
-Utilization, ``utilisation_pct``             64.3%             (7,741 + 6,224) / 21,812, sign-off's count
+Utilization, ``utilisation_pct``             64.3%             (7,746 + 6,224) / 21,812, sign-off's count
 ===========================================  ================  ============================================
 
 The growth was measured on a lane with 5,526 hold buffers. With the hold
-repair taken to its causes the final lane has 3,301 (run lane-eco-10), so
+repair taken to its causes the final lane has 3,346 (run lane-eco-12), so
 the same growth now leaves it at 52.5%, inside the 50 to 55% band.
 
 Utilization is defined as standard-cell area (taps, clock and repair buffers

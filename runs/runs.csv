@@ -82,3 +82,19 @@ cluster-cts-9,2026-12-27,df013f0,qev_cluster,clock tree,6.2,0,9.5,,,,"branches f
 cluster-grt-8,2026-12-27,df013f0,qev_cluster,global route,-19.6,-104.5,14.0,0,,,"1,863 hold buffers at its 15 ps margin; 69 repair buffers; 0 antenna violations"
 cluster-route-8,2026-12-27,df013f0,qev_cluster,detailed route,18.3,0,-4.8,,0,,"8,064 violations after the first iteration, 0 at the end"
 cluster-eco-9,2026-12-27,df013f0,qev_cluster,ECO and GDS,18.2,0,9.2,,0,,"33 hold buffers (func), 77 (test modes), 5,539 in all; SRAM leads 22.0 to 27.8 ps but u_stage.u_ram_lo 56.4 ps (fed from core_clk); sign-off: slack passes, electrical fails (0.603 ns edge at clock_lead_3/A); flat: setup +18.2 ps, hold +0.7 ps; insertion 599.1 ps and skew 112.8 ps at SS; sign-off FAIL on ir (VDD 1.91% at u_lane2) and electrical, 27 checks passed"
+lane-cts-8,2026-12-27,d5c623c,qev_lane,clock tree,14.6,0,8.8,,,,"trial in a scratch folder on lane-place-6: SRAM leads fed only from nets the tree builder drove; report equal to lane-cts-7"
+cluster-cts-10,2026-12-27,d5c623c,qev_cluster,clock tree,21.0,0,9.5,,,,"trial in a scratch folder on cluster-place-9 and the views of lane-eco-10: u_stage.u_ram_lo lead from clknet_1_1_0_clock_tap_west_south_out; 2,774 hold buffers in the functional repair (3,121 in cluster-cts-9); core reset synchronizer clocked at 550.0 ps at SS (650.3 ps)"
+cluster-grt-9,2026-12-27,d5c623c,qev_cluster,global route,-19.9,,14.5,0,,,"trial; 1,616 hold buffers"
+cluster-route-9,2026-12-27,d5c623c,qev_cluster,detailed route,31.5,0,-4.8,,0,,"trial"
+cluster-eco-10,2026-12-27,d5c623c,qev_cluster,ECO,31.1,0,8.1,,0,,"trial; SRAM leads 19.9 to 24.9 ps on the extraction; not signed off"
+lane-place-7,2026-12-27,3f63cfb,qev_lane,detailed placement,,,,,,,"release run: fresh clone, empty build folder, make -j2 -k signoff; equal to lane-place-6"
+lane-cts-9,2026-12-27,3f63cfb,qev_lane,clock tree,14.6,0,8.8,,,,"release run; report equal to lane-cts-7; 1,883 hold buffers"
+lane-grt-7,2026-12-27,3f63cfb,qev_lane,global route,-1.0,-1.0,14.6,0,,,"release run; report equal to lane-grt-6; 1,365 hold buffers"
+lane-route-7,2026-12-27,3f63cfb,qev_lane,detailed route,13.8,0,3.0,,0,,"release run; 21,739 violations after the first iteration, 0 at the end"
+lane-eco-11,2026-12-27,3f63cfb,qev_lane,ECO and GDS,15.9,0,-0.7,,0,,"release run, first attempt: 76 hold buffers; hold at FF +10.0 ps after repair, -0.7 ps after routing 1,318 nets; stopped, not kept"
+lane-eco-12,2026-12-27,91bea42,qev_lane,ECO and GDS,15.5,0,8.4,,0,7745.5,"release run at 91bea42 on the same build folder: first pass as lane-eco-11, last pass 22 hold buffers; 3,346 hold buffers; utilization 52.5%; SIGNOFF PASS (28 checks) and --release SIGNOFF PASS (29); sign-off setup +16.9 ps SS, hold +8.4 ps FF"
+cluster-place-10,2026-12-27,91bea42,qev_cluster,detailed placement,,,,,,,"release run, on the views of lane-eco-12 (lane latency 218.3 ps at SS); die 429.57 x 342.90 um as before"
+cluster-cts-11,2026-12-27,91bea42,qev_cluster,clock tree,11.6,0,9.5,,,,"release run; SRAM leads 19.7 to 25.0 ps on placement parasitics, all from clknet nets; 2,481 hold buffers in the flow's constraints, 549 in the test modes (fabric and TAP strings of 24 and 18 buffers); 3,030 after the tree"
+cluster-grt-10,2026-12-27,91bea42,qev_cluster,global route,2.3,,13.7,0,,,"release run; 1,535 hold buffers at its 15 ps margin"
+cluster-route-10,2026-12-27,91bea42,qev_cluster,detailed route,64.0,0,1.9,,0,,"release run; 7,285 violations after the first iteration, 0 at the end"
+cluster-eco-11,2026-12-27,91bea42,qev_cluster,ECO and GDS,63.9,0,8.7,,0,3508.6,"release run: 7 hold buffers (func), 1 (test modes, capture hold +4.1 ps at SS), last pass nothing to repair; 4,628 hold buffers; SRAM leads 21.1 to 27.5 ps on the extraction; sign-off FAIL on clocks only (61.3 ps edge at TT at four bus_rdata clock pins), setup +64.1 ps, hold +1.5 ps; insertion 524.9 ps, hierarchy skew 98.7 ps flat"
