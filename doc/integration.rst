@@ -15,11 +15,12 @@ specified in "QEV Cluster Interface" and are not repeated here.
 
 Every figure below names the run it was measured on. The hand-off files
 of both levels were written by ``make handoff`` from the final databases of
-runs lane-eco-10 and cluster-eco-9, and each level's four SDC files read
-alone at SS, TT and FF pass. The lane ends in SIGNOFF PASS; the top does
-not (Section 8). Figures of run cluster-eco-7 below belong to an earlier
-146.61 um lane and a 422.874 x 336.690 um outline; they are not yet read
-again on run cluster-eco-9.
+the release run, runs lane-eco-12 and cluster-eco-11 (commit 91bea42), and
+each level's four SDC files read alone at SS, TT and FF pass (24
+sessions). The lane ends in SIGNOFF PASS; the top does not (Section 8).
+Figures of run cluster-eco-7 below belong to an earlier 146.61 um lane and
+a 422.874 x 336.690 um outline; they are not yet read again on the release
+run.
 
 1. Outline and Pins
 ===================
@@ -34,7 +35,7 @@ hand-off LEF abstracts. The origin is the south-west corner of the die.
 Level            Die (um)              Signal layers   Supply layers     Run
 ===============  ====================  ==============  ================  ==============
 ``qev_cluster``  422.874 x 336.690     M1 to M7        M8, M9 (bumps)    cluster-eco-7
-``qev_lane``     149.850 x 149.850     M1 to M6        M6 straps         lane-eco-10
+``qev_lane``     149.850 x 149.850     M1 to M6        M6 straps         lane-eco-12
 ===============  ====================  ==============  ================  ==============
 
 The four lanes stand in a 2 x 2 array in one orientation inside the top
@@ -191,20 +192,23 @@ VDD has 48 bumps and VSS 56, at a 50 um pitch in both directions, on that
 rail's M9 straps. The straps run north to south, 1.8 um wide, one of each
 rail every 10 um. Bump pads are 16 um across. The positions in the table
 below are pad centres from the die origin, for the 429.57 x 342.90 um
-cluster of run cluster-place-8, as ``scripts/bump_sources.py`` writes them
-into the sign-off configuration.
+cluster of runs cluster-place-8 to cluster-place-10, as
+``scripts/bump_sources.py`` writes them into the sign-off configuration.
 
 ======  =========================================  ==========================================
 Rail    x (um)                                     y (um)
 ======  =========================================  ==========================================
-VDD     48.58 + 50 i, i = 0 to 7                   36.0 + 50 j, j = 0 to 5
+VDD     38.58 + 50 i, i = 0 to 7                   36.0 + 50 j, j = 0 to 5
 VSS     43.58 + 50 i, i = 0 to 7                   11.0 + 50 j, j = 0 to 6
 ======  =========================================  ==========================================
 
-The two arrays are offset by 5 um in x and 25 um in y, so the pads of the
-two rails are 25.5 um apart centre to centre. The sign-off draws each lane's
-current at its centre, and the VSS bumps lie within 8.2 um of every lane
-centre in x and 5.7 um in y.
+The two arrays are offset by 5 um in x (VDD west of VSS) and 25 um in y, so
+the pads of the two rails are 25.5 um apart centre to centre. The sign-off
+draws each lane's current at its centre; the VSS bumps lie within 8.2 um of
+every lane centre in x and 5.7 um in y, and the VDD bumps within 7.5 um in
+x. With the VDD column 5 um east of VSS instead, 13.2 um from the centres of
+``u_lane0`` and ``u_lane2``, VDD dropped 1.91% at ``u_lane2`` (run
+cluster-eco-9).
 
 5.2 Rail currents
 -----------------
@@ -218,11 +222,11 @@ typical-only abstracts. The figures are therefore estimates.
 ==============================  ==========  ===============  =================  ==============
 Level                           Power       Current a rail   At 1.25 x power    Run
 ==============================  ==========  ===============  =================  ==============
-``qev_cluster``, lanes within   213.0 mW    304 mA           380 mA             cluster-eco-7
-``qev_lane``, one copy          45.9 mW     66 mA            82 mA              lane-eco-10
+``qev_cluster``, lanes within   214.7 mW    307 mA           383 mA             cluster-eco-11
+``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-12
 ==============================  ==========  ===============  =================  ==============
 
-Spread over 48 bumps, the cluster draws about 6.3 mA a bump on average at
+Spread over 48 bumps, the cluster draws about 6.4 mA a bump on average at
 the workload.
 
 5.3 IR drop
@@ -236,9 +240,9 @@ as the table below shows.
 ======================  ==============  ============================  ==============
 Level                   Share           Measured at workload power    Run
 ======================  ==============  ============================  ==============
-``qev_lane``            0.6%            0.54%, from its M6 pins       lane-eco-10
-``qev_cluster`` (top)   1.8%            1.37% VDD, 1.54% VSS          cluster-eco-7
-Sum                     2.4%            2.08% (VSS)                   both
+``qev_lane``            0.6%            0.53%, from its M6 pins       lane-eco-12
+``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-11
+Sum                     2.4%            2.08% (worst rail of each)    both
 ======================  ==============  ============================  ==============
 
 The shares take the whole of the specification's drop, so the top leaves no
@@ -262,14 +266,14 @@ chain lengths include the four lane chains.
 =========  ==================  ===================  ====================  ==============
 Level      Chain k from        to                   Length (flops)        Run
 =========  ==================  ===================  ====================  ==============
-Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-7
-Top        segment k alone                          557 or 558            cluster-eco-7
-Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-10
+Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-11
+Top        segment k alone                          557 or 558            cluster-eco-11
+Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-12
 =========  ==================  ===================  ====================  ==============
 
 Each top chain crosses five boundaries (into the first lane, between the
-lanes and out of the last), so the eight chains hold 40 crossings, and two
-top segments change clock tree. Every crossing and every change has a
+lanes and out of the last), so the eight chains hold 40 crossings, and
+three changes of clock tree lie in the top segments. Every crossing and every change has a
 lockup latch. The chain lengths are within 0.11% of one another.
 
 ``qev_cluster.chains`` lists every element of each top chain from scan in to
@@ -300,9 +304,9 @@ Scan test runs on ``tck`` with the steps below.
 
 Outside the scan modes ``scan_in`` must be held low. ``scan_out`` stays low
 while SCAN_MODE is 0. The scan shift simulation of all eight chains on the
-final netlists of both levels passed on runs lane-eco-3 and cluster-eco-7
-(``make scan-shift-qev_cluster``), and that of the lane's eight chains on
-run lane-eco-10 (``make scan-shift-qev_lane``).
+final netlists of both levels passed on runs lane-eco-12 and cluster-eco-11
+of the release run (``make scan-shift-qev_lane scan-shift-qev_cluster``,
+8,648 and 37,520 bits).
 
 7. Test Sequences and Hand-off Files
 ====================================
@@ -427,19 +431,22 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-The lane of run lane-eco-10 ends in SIGNOFF PASS. The items below remain
-open.
+The lane of run lane-eco-12 ends in SIGNOFF PASS, and its release run
+too. The items below remain open.
 
-* The top of run cluster-eco-9 is not signed off: sign-off's
-  ``electrical`` check fails on the input of one SRAM lead buffer, and
-  clock insertion from ``clk`` reads 599.1 ps at SS against 595 ps and
-  skew across the hierarchy 112.8 ps against 100 ps
-  (``runs/2026-12-27-rebuild.rst``). Its MBIST, planted-fault and TAP exit
-  runs and the scan shift of all chains pass on its final netlists.
-* The SRAM clock lead over the wrapper registers reads 18.2 to 24.3 ps in
-  the lanes and 19.6 to 43.5 ps at the top, flat at SS (run cluster-eco-9),
-  against 20 to 30 ps. Hold at the SRAM inputs passes at FF in every mode.
-* The lanes' clock skew is 82.4 ps flat at SS against the 80 ps of the
+* The top of run cluster-eco-11 is not signed off: sign-off's ``clocks``
+  check reads a 61.3 ps clock edge at TT at four ``bus_rdata`` register
+  clock pins against 60 ps, behind a leaf buffer of the tree builder that
+  also drives registers 100 um away (``runs/2026-12-27-release.rst``).
+  Every other check of its sign-off passes, and its MBIST, planted-fault
+  and TAP exit runs and the scan shift of all chains pass on its final
+  netlists. Clock insertion from ``clk`` reads 524.9 ps at SS (at most
+  595 ps) and skew across the hierarchy 98.7 ps (at most 100 ps).
+* The SRAM clock lead over the wrapper registers reads 18.5 to 24.4 ps in
+  the lanes and 18.6 to 23.5 ps at the top at SS, 15.1 to 28.3 ps and 12.6
+  to 22.9 ps at FF, flat (run cluster-eco-11), against 20 to 30 ps. Hold
+  at the SRAM inputs passes at FF in every mode.
+* The lanes' clock skew is 82.6 ps flat at SS against the 80 ps of the
   specification.
 * The SRAM timing and power rest on the kit's typical-only abstracts, so
   every figure that includes them is an estimate.

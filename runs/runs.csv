@@ -97,4 +97,4 @@ cluster-place-10,2026-12-27,91bea42,qev_cluster,detailed placement,,,,,,,"releas
 cluster-cts-11,2026-12-27,91bea42,qev_cluster,clock tree,11.6,0,9.5,,,,"release run; SRAM leads 19.7 to 25.0 ps on placement parasitics, all from clknet nets; 2,481 hold buffers in the flow's constraints, 549 in the test modes (fabric and TAP strings of 24 and 18 buffers); 3,030 after the tree"
 cluster-grt-10,2026-12-27,91bea42,qev_cluster,global route,2.3,,13.7,0,,,"release run; 1,535 hold buffers at its 15 ps margin"
 cluster-route-10,2026-12-27,91bea42,qev_cluster,detailed route,64.0,0,1.9,,0,,"release run; 7,285 violations after the first iteration, 0 at the end"
-cluster-eco-11,2026-12-27,91bea42,qev_cluster,ECO and GDS,63.9,0,8.7,,0,3508.6,"release run: 7 hold buffers (func), 1 (test modes, capture hold +4.1 ps at SS), last pass nothing to repair; 4,628 hold buffers; SRAM leads 21.1 to 27.5 ps on the extraction; sign-off FAIL on clocks only (61.3 ps edge at TT at four bus_rdata clock pins), setup +64.1 ps, hold +1.5 ps; insertion 524.9 ps, hierarchy skew 98.7 ps flat"
+cluster-eco-11,2026-12-27,91bea42,qev_cluster,ECO and GDS,63.9,0,8.7,,0,3508.6,"release run: 7 hold buffers (func), 1 (test modes, capture hold +4.1 ps at SS), last pass nothing to repair; 4,628 hold buffers; SRAM leads 21.1 to 27.5 ps on the extraction; sign-off FAIL on clocks only (61.3 ps edge at TT at four bus_rdata clock pins), setup +64.1 ps, hold +1.5 ps, and --release FAIL on the same item (29 passed); insertion 524.9 ps, hierarchy skew 98.7 ps flat"
