@@ -173,7 +173,14 @@ to 80 um, 100 um away. The tree builder formed that leaf; the ECO splits
 branches that spread over 60 um, but only the port-register branches that
 the flow builds itself. Extending the split to the tree builder's leaves
 changes ``flow/eco.tcl``, and so the lane's ECO and every later stage of
-both levels; it was not done in this run.
+both levels; it was not done in this run. A split by spread alone would
+also take lane nets that pass: a read of the final databases (every net
+driven by a ``clkbuf_*`` cell, sinks' pin positions) finds ten such nets
+over 60 um in the lane, among them ``clknet_4_1_0_clk_regs`` with 19 sinks
+over 103 um, whose edge passes, and six at the top. The split should be
+judged on the clock edge at the sinks instead; the ECO times SS and FF
+only, and the edge fails at TT, so the rule needs a bound at one of those
+corners that stands for 60 ps at TT.
 
 The project's own checks of the final layouts (in ``make signoff``):
 
