@@ -11,12 +11,16 @@ set tap_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_
                  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                  BUFx16f_ASAP7_75t_SL}
 
-proc pin_arrival {name} {
+proc timer_pin {name} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         error "no pin $name in the timer"
     }
-    return [get_property $pin arrival_max_rise]
+    return $pin
+}
+
+proc pin_arrival {name} {
+    return [get_property [timer_pin $name] arrival_max_rise]
 }
 
 proc mean_of_pins {names} {

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # One scripted round on the routed layout, timed on its extracted parasitics:
-#  1. slew and capacitance repair, then setup and hold repair, at SS and FF;
+#  1. stray sinks of the tree builder's leaves moved to a near leaf (rehome_stray_sinks), the
+#     own clock branches split and sized, then slew and capacitance repair, then setup and hold
+#     repair, at SS and FF;
 #  2. around each violation that the router left, the cells get padding and, with their
 #     neighbours, are free to move, so that the detailed placer spreads them;
 #  3. every other cell is locked, so only new, resized and spread cells move;
@@ -28,7 +30,7 @@
 # the test modes' hold buffers took the functional margin: in run cluster-eco-7 they took 28 ps on
 # the res_ready input path (+70.7 to +42.5 ps at sign-off). It repairs hold where the first
 # pass's rerouting took it below ECO_CHECK_HOLD_PS (5 ps) at SS or FF: the first pass repairs on
-# the parasitics it has, estimates for its new cells' nets, and after rerouting 1,100 nets the
+# the parasitics it has, estimates for its new cells' nets, and after rerouting 1,318 nets the
 # lane's hold at FF fell from +10.0 to -0.7 ps on a shift hop into dsp_out_data_reg[71]
 # (run lane-eco-11). Where setup and hold are both above those bounds, it changes nothing.
 
@@ -136,6 +138,50 @@ close $in
 set violation_nets [lsort -unique $violation_nets]
 note "router violations read: [llength $violations], on [llength $violation_nets] nets"
 
+# Branch cutting
+# Centre of a part's sinks
+proc part_centre {part} {
+    set x 0.0
+    set y 0.0
+    foreach sink $part {
+        set x [expr {$x + [lindex $sink 1] / double([llength $part])}]
+        set y [expr {$y + [lindex $sink 2] / double([llength $part])}]
+    }
+    return [list $x $y]
+}
+
+# Sinks, each {iterm x y}, cut at the widest gap along the axis in which they spread most until
+# every part spreads over at most limit (database units) in either axis; the parts, largest first.
+proc cut_sinks {sinks limit} {
+    set parts [list $sinks]
+    set done {}
+    while {[llength $parts]} {
+        set part [lindex $parts 0]
+        set parts [lrange $parts 1 end]
+        set xs [lmap sink $part {lindex $sink 1}]
+        set ys [lmap sink $part {lindex $sink 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $part] < 2 || max($width, $height) <= $limit} {
+            lappend done $part
+            continue
+        }
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -real -index $axis $part]
+        set cut 1
+        set gap -1
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+            if {$step > $gap} {
+                set gap $step
+                set cut $i
+            }
+        }
+        lappend parts [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+    }
+    return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $done]
+}
+
 # Spread branches split
 # The tree stage forms the port-register groups by sorting each tree's late registers along the
 # axis in which they spread most, so a group can gather registers from distant edges: in run
@@ -170,46 +216,14 @@ proc split_branches {limit_um} {
                 lappend sinks [list $iterm $x $y]
             }
         }
-        # Cut the widest part at its widest gap until every part fits the limit
-        set parts [list $sinks]
-        set done {}
-        while {[llength $parts]} {
-            set part [lindex $parts 0]
-            set parts [lrange $parts 1 end]
-            set xs [lmap sink $part {lindex $sink 1}]
-            set ys [lmap sink $part {lindex $sink 2}]
-            set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-            if {[llength $part] < 2 || max($width, $height) <= $limit} {
-                lappend done $part
-                continue
-            }
-            set axis [expr {$width >= $height ? 1 : 2}]
-            set sorted [lsort -real -index $axis $part]
-            set cut 1
-            set gap -1
-            for {set i 1} {$i < [llength $sorted]} {incr i} {
-                set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-                if {$step > $gap} {
-                    set gap $step
-                    set cut $i
-                }
-            }
-            lappend parts [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
-        }
+        set done [cut_sinks $sinks $limit]
         if {[llength $done] < 2} continue
-        set done [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $done]
         set input [[$inst findITerm A] getNet]
         lappend nets $output $input
         lappend outputs $output
         set names {}
         foreach part [lrange $done 1 end] {
-            set x 0.0
-            set y 0.0
-            foreach sink $part {
-                set x [expr {$x + [lindex $sink 1] / double([llength $part])}]
-                set y [expr {$y + [lindex $sink 2] / double([llength $part])}]
-            }
+            lassign [part_centre $part] x y
             set buffer [new_branch_buffer clock_early_$index $x $y]
             $buffer swapMaster [$inst getMaster]
             [$buffer findITerm A] connect $input
@@ -228,6 +242,156 @@ proc split_branches {limit_um} {
             [llength $sinks] [expr {$limit_um}] [llength [lindex $done 0]] [join $names ", "]]
     }
     return [list $report $nets $outputs]
+}
+
+# Stray sinks of the tree builder's leaves
+# The tree builder can form a leaf whose sinks lie far apart, with its buffer at their centre: at
+# the top of run cluster-eco-11, clkbuf_leaf_14_clock_tap_south_out (BUFx16f at x 165.4 um) drove
+# 16 u_collect registers at x 180 to 193 um and four bus_rdata registers at x 79 to 81 um, whose
+# clock edge read 61.3 ps at TT at sign-off against the 60 ps allowed. Sign-off judges the edge at
+# TT, which this stage does not load; on the same extraction that edge read 65.0 ps at SS and
+# 60.2 ps at FF, so the bound is set at SS, where the edge is the largest, with room for the
+# rerouting and for sign-off's own extraction: the next leaves read 48.6 ps at SS at the top and at
+# most 31 ps in the lane (run lane-eco-12). Spread alone does not decide it, since leaves that
+# spread widely can have a sound edge. A leaf whose worst clock edge over SS and FF exceeds
+# edge_ps has its sinks cut as the port-register branches are (cut_sinks); the largest part stays,
+# and every other part moves to the leaf of the same tree (the same net above the tree builder's
+# cells) whose buffer is nearest the part's centre, within limit_um, with an edge under the bound,
+# since that leaf is balanced with the rest of the tree; where there is none, the part gets a new
+# buffer of the leaf's size at its centre, fed from the leaf's input net. The leaf's buffer moves to
+# the centre of the part that it keeps. Returns the report
+# lines and the nets to route again.
+proc builder_root {net} {
+    while {[builder_net $net]} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+proc builder_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {$leaf && [llength $sinks]} {
+            lappend leaves $inst $sinks
+        }
+    }
+    return $leaves
+}
+
+proc sink_edge {iterm} {
+    return [get_property [timer_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+
+proc leaf_edge {sinks} {
+    set worst 0.0
+    foreach iterm $sinks {
+        set worst [expr {max($worst, [sink_edge $iterm])}]
+    }
+    return $worst
+}
+
+proc rehome_stray_sinks {edge_ps limit_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set limit [expr {$limit_um * $dbu}]
+    set report {}
+    set nets {}
+    set leaves [builder_leaves]
+    set edges [dict create]
+    foreach {inst sinks} $leaves {
+        dict set edges [$inst getName] [leaf_edge $sinks]
+    }
+    set index 0
+    foreach {inst sinks} $leaves {
+        set edge [dict get $edges [$inst getName]]
+        if {$edge <= $edge_ps} continue
+        set points [lmap iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            list $iterm $x $y
+        }]
+        set parts [cut_sinks $points $limit]
+        if {[llength $parts] < 2} {
+            lappend report [format "%s: edge %.1f ps, its %d sinks within %.1f um, left" [$inst getName] $edge [llength $sinks] $limit_um]
+            continue
+        }
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set root   [builder_root $output]
+        lappend nets $output
+        set moves {}
+        foreach part [lrange $parts 1 end] {
+            lassign [part_centre $part] x y
+            # Nearest leaf of the same tree with a sound edge
+            set target ""
+            set nearest $limit
+            foreach {other other_sinks} $leaves {
+                if {$other eq $inst || [dict get $edges [$other getName]] > $edge_ps} continue
+                set other_output [[$other findITerm Y] getNet]
+                if {[builder_root $other_output] ne $root} continue
+                lassign [$other getLocation] ox oy
+                set distance [expr {max(abs($ox - $x), abs($oy - $y))}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set target $other_output
+                }
+            }
+            if {$target eq ""} {
+                set buffer [new_branch_buffer clock_leaf_split_$index $x $y]
+                incr index
+                $buffer swapMaster [$inst getMaster]
+                [$buffer findITerm A] connect $input
+                set target [[$buffer findITerm Y] getNet]
+                lappend nets $input
+                set where "a new buffer [$buffer getName]"
+            } else {
+                set where "[$target getName] ([format %.1f [expr {$nearest / double($dbu)}]] um from its buffer)"
+            }
+            foreach sink $part {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $target
+            }
+            lappend nets $target
+            lappend moves [format "%d sinks at (%.1f, %.1f) um to %s" [llength $part] \
+                [expr {$x / $dbu}] [expr {$y / $dbu}] $where]
+        }
+        # The leaf's buffer moves to the centre of the sinks that it keeps
+        set kept [lindex $parts 0]
+        lassign [part_centre $kept] x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        lappend nets $input
+        lappend report [format "%s: edge %.1f ps over %d sinks; it keeps %d and moves to (%.1f, %.1f) um; %s" \
+            [$inst getName] $edge [llength $sinks] [llength $kept] [expr {$x / $dbu}] [expr {$y / $dbu}] \
+            [join $moves "; "]]
+    }
+    return [list $report [lsort -unique $nets]]
+}
+
+# Worst clock edge over the tree builder's leaves
+proc leaf_edge_line {} {
+    set worst 0.0
+    set name ""
+    foreach {inst sinks} [builder_leaves] {
+        set edge [leaf_edge $sinks]
+        if {$edge > $worst} {
+            set worst $edge
+            set name [$inst getName]
+        }
+    }
+    return [format "worst clock edge of the tree builder's leaves over SS and FF: %.1f ps (%s)" $worst $name]
 }
 
 # Snapshot: master, place and status of every instance
@@ -250,6 +414,15 @@ if {$pass eq "func"} {
     lassign [split_branches [env_or ECO_BRANCH_SPREAD_UM 60]] split_report split_nets split_outputs
     foreach line $split_report {
         note "split $line"
+    }
+    note [leaf_edge_line]
+    lassign [rehome_stray_sinks [env_or ECO_LEAF_EDGE_PS 50] [env_or ECO_BRANCH_SPREAD_UM 60]] leaf_report leaf_nets
+    foreach line $leaf_report {
+        note "leaf $line"
+    }
+    lappend split_nets {*}$leaf_nets
+    if {[llength $leaf_nets]} {
+        lappend split_outputs {*}$leaf_nets
     }
     # The split nets keep the extracted parasitics that they had (a new branch reads none) until
     # the extraction after routing: the estimator, run on the whole design to estimate them
@@ -458,6 +631,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $level_dir/8_eco.spef
 }
 note [slack_line "after routing:"]
+note [leaf_edge_line]
 close $report
 
 # Reports
