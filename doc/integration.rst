@@ -15,12 +15,11 @@ specified in "QEV Cluster Interface" and are not repeated here.
 
 Every figure below names the run it was measured on. The hand-off files
 of both levels were written by ``make handoff`` from the final databases of
-the release run, runs lane-eco-12 and cluster-eco-11 (commit 91bea42), and
+the release run, runs lane-eco-14 and cluster-eco-13 (commit abc1797), and
 each level's four SDC files read alone at SS, TT and FF pass (24
-sessions). The lane ends in SIGNOFF PASS; the top does not (Section 8).
-Figures of run cluster-eco-7 below belong to an earlier 146.61 um lane and
-a 422.874 x 336.690 um outline; they are not yet read again on the release
-run.
+sessions). Both levels end in SIGNOFF PASS (Section 8). The outline, pins
+and clock figures of Sections 1 and 2 are read from the hand-off files of
+that run, and so are the MBIST and TAP results of Section 7.2.
 
 1. Outline and Pins
 ===================
@@ -34,8 +33,8 @@ hand-off LEF abstracts. The origin is the south-west corner of the die.
 ===============  ====================  ==============  ================  ==============
 Level            Die (um)              Signal layers   Supply layers     Run
 ===============  ====================  ==============  ================  ==============
-``qev_cluster``  422.874 x 336.690     M1 to M7        M8, M9 (bumps)    cluster-eco-7
-``qev_lane``     149.850 x 149.850     M1 to M6        M6 straps         lane-eco-12
+``qev_cluster``  429.570 x 342.900     M1 to M7        M8, M9 (bumps)    cluster-eco-13
+``qev_lane``     149.850 x 149.850     M1 to M6        M6 straps         lane-eco-14
 ===============  ====================  ==============  ================  ==============
 
 The four lanes stand in a 2 x 2 array in one orientation inside the top
@@ -48,22 +47,22 @@ straps (Section 5).
 -------------
 
 The pins lie on three edges, as the table below shows. Positions are pin
-centres from the hand-off LEF of run cluster-eco-7. The order of the ports
+centres from the hand-off LEF of run cluster-eco-13. The order of the ports
 along each edge is the team's own pin order, ``qev_cluster.pins`` in the
 hand-off.
 
 ==========  =====  ==================================================  =========================
 Edge        Layer  Ports                                               Position (um)
 ==========  =====  ==================================================  =========================
-West        M4     ``col_valid``, ``col_last``, ``col_ready``,         y = 31.1 to 335.0
+West        M4     ``col_valid``, ``col_last``, ``col_ready``,         y = 31.1 to 341.1
                    ``col_data[255:0]``
-East        M4     ``res_valid``, ``res_last``, ``res_ready``,         y = 31.1 to 335.0
+East        M4     ``res_valid``, ``res_last``, ``res_ready``,         y = 31.1 to 341.1
                    ``res_data[255:0]``
 South       M5     ``clk``, ``hclk``, ``tck``                          x = 2.08, 3.08, 4.09
-South       M5     ``rst_n``, ``hresetn``, ``trst_n``, ``tms``,        x = 9.6 to 165.8
+South       M5     ``rst_n``, ``hresetn``, ``trst_n``, ``tms``,        x = 9.7 to 168.4
                    ``tdi``, ``tdo``, ``scan_en``, ``scan_in[7:0]``,
                    ``scan_out[7:0]``
-South       M5     AHB-Lite, ``hsel`` to ``hrdata[31:0]``              x = 170.5 to 418.7
+South       M5     AHB-Lite, ``hsel`` to ``hrdata[31:0]``              x = 173.2 to 425.4
 North       none
 ==========  =====  ==================================================  =========================
 
@@ -92,29 +91,30 @@ as fast as that cell gives into the pin's load.
 =========  ==========  ==============  =======================================
 Clock      Period      Pin load (SS)   Use
 =========  ==========  ==============  =======================================
-``clk``    1.176 ns    8.76 fF         core, lanes and MBIST, 850 MHz
+``clk``    1.176 ns    8.27 fF         core, lanes and MBIST, 850 MHz
 ``hclk``   2.000 ns    8.55 fF         AHB-Lite slave and bridge, 500 MHz
-``tck``    20.000 ns   13.68 fF        TAP; in the scan modes every register
+``tck``    20.000 ns   17.18 fF        TAP; in the scan modes every register
 =========  ==========  ==============  =======================================
 
 The arrivals inside the block are given in the table below. The mean
 register arrival is the one that the hand-off SDC headers state and that the
 port budgets count from. The latest insertion comes from ``make
 clock-insertion``, read flat on the rising edge at every sink. Both are at
-SS on run cluster-eco-7.
+SS on run cluster-eco-13.
 
 =========  ====================  ====================  ====================
 Clock      Modes                 Mean arrival          Latest insertion
 =========  ====================  ====================  ====================
-``clk``    func, mbist           460.6 ps              508.8 ps
-``hclk``   func, mbist           124.6 ps
-``tck``    func, mbist (TAP)     115.4 ps
-``tck``    scan_shift,           500.0 ps              561.2 ps
+``clk``    func, mbist           458.1 ps              524.8 ps
+``hclk``   func, mbist           142.3 ps
+``tck``    func, mbist (TAP)     391.1 ps
+``tck``    scan_shift,           504.9 ps              572.2 ps
            scan_capture
 =========  ====================  ====================  ====================
 
-The specification limits the insertion to 595 ps. Skew is 86.4 ps across
-the hierarchy and 47.5 ps within each lane, against 100 ps and 80 ps. In the
+The specification limits the insertion to 595 ps. Skew is 98.7 ps across
+the hierarchy and 82.6 ps within each lane, against 100 ps and 80 ps; the
+lanes' skew is open (Section 8). In the
 scan modes ``tck`` drives the core and fabric trees through the clock
 multiplexers at the entry, so ``clk`` and ``hclk`` may stop while the chains
 shift.
@@ -222,8 +222,8 @@ typical-only abstracts. The figures are therefore estimates.
 ==============================  ==========  ===============  =================  ==============
 Level                           Power       Current a rail   At 1.25 x power    Run
 ==============================  ==========  ===============  =================  ==============
-``qev_cluster``, lanes within   214.7 mW    307 mA           383 mA             cluster-eco-11
-``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-12
+``qev_cluster``, lanes within   214.7 mW    307 mA           383 mA             cluster-eco-13
+``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-14
 ==============================  ==========  ===============  =================  ==============
 
 Spread over 48 bumps, the cluster draws about 6.4 mA a bump on average at
@@ -240,8 +240,8 @@ as the table below shows.
 ======================  ==============  ============================  ==============
 Level                   Share           Measured at workload power    Run
 ======================  ==============  ============================  ==============
-``qev_lane``            0.6%            0.53%, from its M6 pins       lane-eco-12
-``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-11
+``qev_lane``            0.6%            0.53%, from its M6 pins       lane-eco-14
+``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-13
 Sum                     2.4%            2.08% (worst rail of each)    both
 ======================  ==============  ============================  ==============
 
@@ -266,9 +266,9 @@ chain lengths include the four lane chains.
 =========  ==================  ===================  ====================  ==============
 Level      Chain k from        to                   Length (flops)        Run
 =========  ==================  ===================  ====================  ==============
-Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-11
-Top        segment k alone                          557 or 558            cluster-eco-11
-Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-12
+Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-13
+Top        segment k alone                          557 or 558            cluster-eco-13
+Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-14
 =========  ==================  ===================  ====================  ==============
 
 Each top chain crosses five boundaries (into the first lane, between the
@@ -304,7 +304,7 @@ Scan test runs on ``tck`` with the steps below.
 
 Outside the scan modes ``scan_in`` must be held low. ``scan_out`` stays low
 while SCAN_MODE is 0. The scan shift simulation of all eight chains on the
-final netlists of both levels passed on runs lane-eco-12 and cluster-eco-11
+final netlists of both levels passed on runs lane-eco-14 and cluster-eco-13
 of the release run (``make scan-shift-qev_lane scan-shift-qev_cluster``,
 8,648 and 37,520 bits).
 
@@ -352,7 +352,9 @@ constants again.
 
 The exit simulations replay these files on the final routed netlists of both
 levels with zero-delay cell models (``make exit``). The results on runs
-lane-eco-3 and cluster-eco-7 are given in the table below.
+lane-eco-14 and cluster-eco-13 of the release run, the same as on the first
+runs of these files (lane-eco-3 and cluster-eco-7), are given in the table
+below.
 
 ====================================  =====================================================
 Run                                   Result
@@ -431,23 +433,22 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-The lane of run lane-eco-12 ends in SIGNOFF PASS, and its release run
-too. The items below remain open.
+Both levels of the release run end in SIGNOFF PASS: the lane of run
+lane-eco-14 and the top of run cluster-eco-13, each also in its
+``signoff run --release`` (``runs/2026-12-27-leaf-release.rst``). Their
+MBIST, planted-fault and TAP exit runs and the scan shift of all chains
+pass on the final netlists, and flat timing passes in every mode at SS and
+FF. The items below remain open.
 
-* The top of run cluster-eco-11 is not signed off: sign-off's ``clocks``
-  check reads a 61.3 ps clock edge at TT at four ``bus_rdata`` register
-  clock pins against 60 ps, behind a leaf buffer of the tree builder that
-  also drives registers 100 um away (``runs/2026-12-27-release.rst``).
-  Every other check of its sign-off passes, and its MBIST, planted-fault
-  and TAP exit runs and the scan shift of all chains pass on its final
-  netlists. Clock insertion from ``clk`` reads 524.9 ps at SS (at most
-  595 ps) and skew across the hierarchy 98.7 ps (at most 100 ps).
 * The SRAM clock lead over the wrapper registers reads 18.5 to 24.4 ps in
-  the lanes and 18.6 to 23.5 ps at the top at SS, 15.1 to 28.3 ps and 12.6
-  to 22.9 ps at FF, flat (run cluster-eco-11), against 20 to 30 ps. Hold
+  the lanes and 18.6 to 23.4 ps at the top at SS, 15.1 to 28.3 ps and 12.6
+  to 22.9 ps at FF, flat (run cluster-eco-13), against 20 to 30 ps. Hold
   at the SRAM inputs passes at FF in every mode.
 * The lanes' clock skew is 82.6 ps flat at SS against the 80 ps of the
-  specification.
+  specification (74.5 ps at FF).
+* The top holds 4,632 hold buffers (run cluster-eco-13), far above the few
+  hundred aimed at: the input ports count from 0 ps of minimum delay, and
+  the global-route stage repairs the shift hops to 15 ps.
 * The SRAM timing and power rest on the kit's typical-only abstracts, so
   every figure that includes them is an estimate.
 * The IDCODE is 0x1051E001. Its manufacturer field (bits 11:1) is a

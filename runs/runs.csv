@@ -98,3 +98,15 @@ cluster-cts-11,2026-12-27,91bea42,qev_cluster,clock tree,11.6,0,9.5,,,,"release 
 cluster-grt-10,2026-12-27,91bea42,qev_cluster,global route,2.3,,13.7,0,,,"release run; 1,535 hold buffers at its 15 ps margin"
 cluster-route-10,2026-12-27,91bea42,qev_cluster,detailed route,64.0,0,1.9,,0,,"release run; 7,285 violations after the first iteration, 0 at the end"
 cluster-eco-11,2026-12-27,91bea42,qev_cluster,ECO and GDS,63.9,0,8.7,,0,3508.6,"release run: 7 hold buffers (func), 1 (test modes, capture hold +4.1 ps at SS), last pass nothing to repair; 4,628 hold buffers; SRAM leads 21.1 to 27.5 ps on the extraction; sign-off FAIL on clocks only (61.3 ps edge at TT at four bus_rdata clock pins), setup +64.1 ps, hold +1.5 ps, and --release FAIL on the same item (29 passed); insertion 524.9 ps, hierarchy skew 98.7 ps flat"
+lane-eco-13,2026-12-27,abc1797,qev_lane,ECO (trial),15.5,0,8.4,,0,7745.5,"trial in a scratch folder on lane-route-7 with the stray-leaf rule: worst leaf edge 34.1 ps at SS, no leaf moved; first and last pass equal to lane-eco-12 line for line, database byte-equal"
+cluster-eco-12,2026-12-27,abc1797,qev_cluster,ECO (trial),64.7,0,7.8,,0,,"trial in a scratch folder on cluster-route-10: clkbuf_leaf_14 (65.0 ps at SS) keeps 16 sinks, the four bus_rdata registers move to clknet_leaf_0; worst leaf edge 48.6 ps after routing; signoff --only clocks,slack,electrical: slack and electrical pass, clocks passes but for the pending row of the old failure"
+lane-place-8,2026-12-27,abc1797,qev_lane,detailed placement,,,,,,,"release run at abc1797: fresh clone, empty build folder, make -j2 -k signoff without a stop; netlist and databases byte-equal to lane-place-7"
+lane-cts-10,2026-12-27,abc1797,qev_lane,clock tree,14.6,0,8.8,,,,"release run; database byte-equal to lane-cts-9; 1,883 hold buffers"
+lane-grt-8,2026-12-27,abc1797,qev_lane,global route,-1.0,-1.0,14.6,0,,,"release run; database byte-equal to lane-grt-7"
+lane-route-8,2026-12-27,abc1797,qev_lane,detailed route,13.8,0,3.0,,0,,"release run; database byte-equal to lane-route-7"
+lane-eco-14,2026-12-27,abc1797,qev_lane,ECO and GDS,15.5,0,8.4,,0,7745.5,"release run; no leaf moved (34.1 ps); database byte-equal to lane-eco-12; 3,346 hold buffers; utilization 52.5%; SIGNOFF PASS (28 checks) and --release SIGNOFF PASS (29); sign-off setup +16.9 ps SS, hold +8.4 ps FF"
+cluster-place-11,2026-12-27,abc1797,qev_cluster,detailed placement,,,,,,,"release run, on the views of lane-eco-14; databases byte-equal to cluster-place-10"
+cluster-cts-12,2026-12-27,abc1797,qev_cluster,clock tree,11.6,0,9.5,,,,"release run; database byte-equal to cluster-cts-11; clkbuf_leaf_14 again drives 16 u_collect and four bus_rdata registers 100 um apart"
+cluster-grt-11,2026-12-27,abc1797,qev_cluster,global route,2.3,,13.7,0,,,"release run; database byte-equal to cluster-grt-10; 1,535 hold buffers"
+cluster-route-11,2026-12-27,abc1797,qev_cluster,detailed route,64.0,0,1.9,,0,,"release run; database byte-equal to cluster-route-10"
+cluster-eco-13,2026-12-27,abc1797,qev_cluster,ECO and GDS,64.7,0,7.8,,0,3508.9,"release run; ECO database byte-equal to trial cluster-eco-12: the four bus_rdata registers moved to clknet_leaf_0, 7 hold buffers (func), 1 (test modes), last pass nothing to repair; 4,628 hold buffers; SIGNOFF PASS (29 checks) and --release SIGNOFF PASS (30), setup +65.1 ps, hold +1.8 ps; IR VDD 1.55%, VSS 1.45%; flat setup +45.8 ps SS, hold +8.4 ps"

@@ -14,7 +14,7 @@ cluster has 20 SRAM macros.
 ![Final lane](runs/img/qev_lane_final.png)
 
 The picture is rendered from the GDS of the final lane (`qev_lane`, run
-lane-eco-12 of the release run, commit 91bea42) with KLayout, M1 to M6
+lane-eco-14 of the release run, commit abc1797) with KLayout, M1 to M6
 drawn: the four column-buffer macros upright in the corners (the kit's
 64x256 SRAM has no layout, so they are drawn as outlines from its LEF), the
 M5 and M6 power straps over the whole block, the dispatch and result pins on
@@ -23,7 +23,7 @@ the west and east edges and the clock pin at the middle of the south edge.
 ![Top](runs/img/qev_cluster_final.png)
 
 The second picture is rendered the same way from the GDS of the top
-(`qev_cluster`, run cluster-eco-11 of the release run, commit 91bea42), M1
+(`qev_cluster`, run cluster-eco-13 of the release run, commit abc1797), M1
 to M9 drawn: the four lanes in a 2 x 2 array, the staging and constant SRAMs
 in the west strip, the result SRAM in the east strip, the AHB-Lite slave,
 MBIST, TAP and clock entry in the south strip, and the M8 and M9 supply
@@ -31,108 +31,88 @@ straps over the whole die.
 
 ## Status
 
-Release 1.0 is built from commit 91bea42 (`runs/2026-12-27-release.rst`).
-A fresh clone with an empty build folder ran `make -j2 -k signoff`; it was
-started at commit 3f63cfb, stopped during the lane's sign-off when the
-lane's ECO left -0.7 ps of hold at FF, and continued on the same build
-folder at 91bea42, which changes only the ECO's last pass. Since stages
-rebuild on the content of their inputs, the lane's stages up to detailed
-routing, whose inputs are equal at both commits, were kept, and the lane's
-ECO and every later stage of both levels were built at 91bea42. No single
-`make signoff` from an empty build folder has run at 91bea42 itself.
+Release 1.0 is built from commit abc1797 (`runs/2026-12-27-leaf-release.rst`):
+a fresh clone with an empty build folder ran `make -j2 -k signoff` to its
+end without a stop, and then `signoff run --release` on each level. Every
+stage of both levels ran at that commit. The lane's databases to the end,
+and the top's up to detailed routing, are byte-equal to those of the earlier
+release attempt (runs lane-eco-12 and cluster-route-10,
+`runs/2026-12-27-release.rst`), so the flow repeats exactly at its pinned
+thread counts.
 
-The lane is **signed off** (run lane-eco-12): its whole `signoff run` ends
+The lane is **signed off** (run lane-eco-14): its whole `signoff run` ends
 in SIGNOFF PASS, 28 checks passed, and `signoff run --release` ends in
 SIGNOFF PASS, 29 checks passed (with `record`); setup +16.9 ps at SS, hold
 +8.4 ps at FF, every mode.
 
-The top is **not signed off** (run cluster-eco-11): its whole `signoff run`
-ends in SIGNOFF FAIL with 28 checks passed, among them `slack` in every mode
-and corner (90 items, setup +64.1 ps, hold +1.5 ps), `electrical`, `ir`,
-`drc`, `lvs`, `levels`, `equiv`, `gatesim`, `bench` and `mutants`, and one
-failed: `clocks`, whose clock edge at TT reaches 61.3 ps at four `bus_rdata`
-register clock pins against 60 ps. The tree builder's leaf buffer that
-drives them also drives 16 registers 100 um away, and the ECO splits only
-the port-register branches; the item is in `signoff/pending`. Its
-`signoff run --release` ends in SIGNOFF FAIL on the same item, 29 checks
-passed (`record` among them). The two items that failed the top in run
-cluster-eco-9 are closed: the SRAM lead buffer now hangs on a net of the
-tree builder (its edge passes), and VDD drops 1.55% against 1.8% with the
-VDD bumps in the column nearest the lanes' centres (`ir` passes).
+The top is **signed off** (run cluster-eco-13): its whole `signoff run`
+ends in SIGNOFF PASS, 29 checks passed, among them `slack` in every mode and
+corner (90 items, setup +65.1 ps, hold +1.8 ps), `clocks` (32 items),
+`electrical`, `ir`, `drc`, `lvs`, `levels`, `equiv`, `gatesim`, `bench` and
+`mutants`, and `signoff run --release` ends in SIGNOFF PASS, 30 checks
+passed (with `record`). The clock edge of 61.3 ps at four `bus_rdata`
+registers that failed the earlier attempt is gone: the ECO now moves the
+stray sinks of a tree-builder leaf whose edge at SS exceeds 50 ps to the
+nearest leaf of the same tree (the four registers now hang on a leaf 2.2 um
+away), and the worst leaf edge after routing is 48.6 ps at SS.
 
 The own checks of the final layouts (`make signoff`) pass but one: the
 scan-input proof, the chain checks and the scan shift of all chains of both
 levels (8,648 bits in the lane, 37,520 at the top), flat timing in every
-mode at SS and FF (48 of 48 items), the layout figures, the MBIST exit run
-(all 20 macros, done 5,273 cycles after the start, none failing), the 20
-planted faults (each raises only its own macro's flag) and the TAP
-sequences. `make clock-insertion` fails on two items, both in
-`signoff/pending`: skew within each lane, 82.6 ps at SS against 80 ps
-(74.5 ps at FF), and the SRAM clock lead (DR-14), 18.5 to 24.4 ps in the
-lanes and 18.6 to 23.5 ps at the top at SS, 15.1 to 28.3 ps and 12.6 to
-22.9 ps at FF, against 20 to 30 ps, after three attempts. Insertion from
-`clk` is 524.9 ps at SS (at most 595 ps) and skew across the hierarchy
-98.7 ps (at most 100 ps), both now within their limits.
+mode at SS and FF (48 of 48 items; setup +45.8 ps at SS, worst hold +8.4 ps
+in the scan modes at SS), the layout figures, the MBIST exit run (all 20
+macros, done 5,273 cycles after the start, none failing), the 20 planted
+faults (each raises only its own macro's flag) and the TAP sequences.
+`make clock-insertion` fails on two items, both in `signoff/pending`: skew
+within each lane, 82.6 ps at SS against 80 ps (74.5 ps at FF), and the SRAM
+clock lead (DR-14), 18.5 to 24.4 ps in the lanes and 18.6 to 23.4 ps at the
+top at SS, 15.1 to 28.3 ps and 12.6 to 22.9 ps at FF, against 20 to 30 ps,
+after three attempts. Insertion from `clk` is 524.8 ps at SS (at most
+595 ps) and skew across the hierarchy 98.7 ps (at most 100 ps).
 
-Closed, with its check passing in CI:
-
-- the specification, the interface and the review table (`doc/`)
-- the reference model and its vectors, with the schedule executed by both the
-  model and the RTL
-- the RTL of both levels, hand-written, with `WORD_BITS` = 32
-- the lane and cluster benches, with both throughput goals met, the mutant
-  bars and the coverage bar of both levels (survivors and their tests in
-  `runs/2026-12-27-benches.rst` and `runs/2026-12-27-rebuild.rst`)
-- the four-state reset simulation
-- the constraints of all four modes at both levels, held to the locked
-  limits by `signoff run --early`
-- the lane flow through detailed placement with scan chains stitched, its
-  floorplan and scan check
-- the project's own checks, each seen to fail on its bad inputs: chain
-  balance and lockups, the scan-input proof behind the flow's and the
-  functional modes' one timing exception, the TAP sequence files
-- content-based rebuild of the stages (`tests/content_dates/run.sh`)
-
-Closed on the layouts of the release run, outside CI: the lane's sign-off
-and release run, and every own check of the final layouts but the
+Closed on the layouts of the release run, outside CI: the sign-off and the
+release run of both levels, and every own check of the final layouts but the
 clock-insertion check (above).
 
-Open, each listed in `signoff/pending` with its figure: the top's clock
-edge at four `bus_rdata` registers (`clocks`), skew within the lanes, the
-SRAM clock lead (DR-14), and release 1.0 at the top, which is not signed
-off. The hand-off views were written by `make handoff` from the release
-run (runs lane-eco-12 and cluster-eco-11), and each level's four SDC files
-read alone in a plain timer session at SS, TT and FF pass (24 sessions,
-`make check-handoff-sdc`; `doc/integration.rst`).
+Open, each listed in `signoff/pending` with its figure: skew within the
+lanes and the SRAM clock lead (DR-14), both measured by the project's
+clock-insertion check, and the top's 4,632 hold buffers (3,030 of them in
+the tree stage's database), far above the few hundred aimed at, since its
+input ports count from 0 ps of minimum delay and the global-route stage
+repairs hold to 15 ps on the shift hops. The hand-off
+views were written by `make handoff` from the release run (runs lane-eco-14
+and cluster-eco-13), and each level's four SDC files read alone in a plain
+timer session at SS, TT and FF pass (24 sessions, `make check-handoff-sdc`;
+`doc/integration.rst`).
 
 The table below gives the targets against the measured results. Each figure
-names the run it comes from; runs lane-eco-12 and cluster-eco-11 are the
-release run at commit 91bea42, and `runs/runs.csv` gives the commit of each
-run.
+names the run it comes from; runs lane-eco-14 and cluster-eco-13 are the
+release run at commit abc1797 (the lane's database is byte-equal to that of
+run lane-eco-12), and `runs/runs.csv` gives the commit of each run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per product, lane | at most 144 | 144 | lane bench `test=workload` |
 | Cycles per point, cluster | at most 1,200 | 942 | cluster bench `test=workload` |
 | Bench runs | all pass, 40 s together | lane and cluster, every run; cluster 21 to 26 s | `signoff run --only bench`, `runs/2026-12-27-benches.rst` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20 (run lane-eco-12); cluster 30 of 30 and 18 of 20, survivors 102 and 103 (run cluster-eco-11) | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20 (run lane-eco-14); cluster 30 of 30 and 18 of 20, survivors 102 and 103 (run cluster-eco-13) | `signoff run` |
 | Line and branch coverage | 90% | lane 100% and 100%, cluster 100% and 99.8% | `signoff run --only coverage` |
-| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | run lane-eco-12 |
-| Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-eco-11 |
-| Lane utilization, project definition | 54% (50 to 55%) | 52.5% final | figures script, run lane-eco-12 |
-| Lane hold buffers | | 3,346 final, 1,883 of them after the tree (5,526 in run lane-eco-3) | `make hold-classes-qev_lane`, run lane-eco-12 |
-| Top hold buffers | | 4,628 final, 3,030 of them after the tree in all modes (5,539 in run cluster-eco-9, 13,036 in run cluster-eco-7) | `make hold-classes-qev_cluster`, run cluster-eco-11 |
-| SLVT share | at most 28% | lane 4.1% (run lane-eco-12), top 3.5% (run cluster-eco-11) | figures script |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-12); cluster 4,621 to 4,626 (0.11%, run cluster-eco-11) | chain check |
-| Lane setup and hold slack, sign-off | 0 | setup +16.9 ps at SS, hold +8.4 ps at FF, every mode | run lane-eco-12 |
-| Top setup and hold slack | 0 | sign-off: setup +64.1 ps, hold +1.5 ps, every mode and corner; flat: setup +45.8 ps at SS, hold +7.8 ps (scan modes, SS) | run cluster-eco-11, `make flat-timing` |
-| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 41.3 ps at TT; top 61.3 ps at four `bus_rdata` clock pins at TT (open) | runs lane-eco-12 and cluster-eco-11 |
-| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane 0.53% (run lane-eco-12); top VDD 1.55% at `u_lane3`, VSS 1.45% at `u_lane2` (run cluster-eco-11; VDD 1.91% in run cluster-eco-9) | sign-off `ir` |
-| Clock insertion from the cluster pin | at most 595 ps | 524.9 ps from clk at SS, 389.2 ps at FF; 572.2 ps from tck in the scan modes at SS | `make clock-insertion`, run cluster-eco-11 |
-| Skew across the hierarchy | 100 ps | 98.7 ps at SS, 94.5 ps at FF | `make clock-insertion`, run cluster-eco-11 |
-| Skew within a lane | 80 ps | 82.6 ps at SS, flat (open); 74.5 ps at FF | `make clock-insertion`, run cluster-eco-11 |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 18.5 to 24.4 ps at SS and 15.1 to 28.3 ps at FF, top 18.6 to 23.5 ps and 12.6 to 22.9 ps, flat (open, DR-14) | `make clock-insertion`, run cluster-eco-11 |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag | `make exit-mbist exit-mbist-fault`, run cluster-eco-11 |
+| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | run lane-eco-14 |
+| Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-eco-13 |
+| Lane utilization, project definition | 54% (50 to 55%) | 52.5% final | figures script, run lane-eco-14 |
+| Lane hold buffers | | 3,346 final, 1,883 of them after the tree (5,526 in run lane-eco-3) | `make hold-classes-qev_lane`, run lane-eco-12, equal in run lane-eco-14 |
+| Top hold buffers | | 4,632 final (4,628 in run cluster-eco-11), 3,030 of them in the tree stage's database, in all modes (5,539 in run cluster-eco-9, 13,036 in run cluster-eco-7); the aim of a few hundred is not met | `make hold-classes-qev_cluster`, run cluster-eco-13 |
+| SLVT share | at most 28% | lane 4.1% (run lane-eco-14), top 3.5% (run cluster-eco-13) | figures script |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-14); cluster 4,621 to 4,626 (0.11%, run cluster-eco-13) | chain check |
+| Lane setup and hold slack, sign-off | 0 | setup +16.9 ps at SS, hold +8.4 ps at FF, every mode | run lane-eco-14 |
+| Top setup and hold slack | 0 | sign-off: setup +65.1 ps, hold +1.8 ps, every mode and corner; flat: setup +45.8 ps at SS, hold +8.4 ps (scan modes, SS) | run cluster-eco-13, `make flat-timing` |
+| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 41.3 ps at TT (run lane-eco-14); top 45.2 ps at TT (61.3 ps at four `bus_rdata` pins in run cluster-eco-11) | sign-off `clocks`, run cluster-eco-13 |
+| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane 0.53% (run lane-eco-14); top VDD 1.55%, VSS 1.45% (run cluster-eco-13; VDD 1.91% in run cluster-eco-9) | sign-off `ir` |
+| Clock insertion from the cluster pin | at most 595 ps | 524.8 ps from clk at SS, 389.2 ps at FF; 572.2 ps from tck in the scan modes at SS | `make clock-insertion`, run cluster-eco-13 |
+| Skew across the hierarchy | 100 ps | 98.7 ps at SS, 94.5 ps at FF | `make clock-insertion`, run cluster-eco-13 |
+| Skew within a lane | 80 ps | 82.6 ps at SS, flat (open); 74.5 ps at FF | `make clock-insertion`, run cluster-eco-13 |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 18.5 to 24.4 ps at SS and 15.1 to 28.3 ps at FF, top 18.6 to 23.4 ps and 12.6 to 22.9 ps, flat (open, DR-14) | `make clock-insertion`, run cluster-eco-13 |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag | `make exit-mbist exit-mbist-fault`, run cluster-eco-13 |
 
 ## RTL freeze
 
