@@ -62,6 +62,10 @@ cases() {
     printf 'read_slang core.sv\nsynth -top core\n' > "$source/flow/synth.tcl"
     printf 'insert_scan_flops\n' > "$source/flow/scan.tcl"
     printf '// core\nmodule core;\nendmodule\n' > "$source/rtl/core.sv"
+    # Sources dated an hour back, so that their recorded dates lie outside the
+    # hook's racy window (two seconds before its record) whatever the host's
+    # speed; a size-only trust is then reached, and caught, on every host.
+    touch -d "@$(( $(date +%s) - 3600 ))" "$source/Makefile" "$source/flow/synth.tcl" "$source/flow/scan.tcl" "$source/rtl/core.sv"
     if [ "$mode" = git ]; then
         git -C "$source" init -q && git -C "$source" add -A && git -C "$source" commit -qm toy
     fi
