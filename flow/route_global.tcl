@@ -24,7 +24,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_hold 15
+# Hold to the level's margin, 15 ps unless it names one (GRT_HOLD_MARGIN_PS)
+repair_hold [env_or GRT_HOLD_MARGIN_PS 15]
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/8_global_route_incremental.rpt
 estimate_parasitics -global_routing

@@ -25,6 +25,11 @@ CTS_ARGS_qev_cluster      := -sink_clustering_enable -sink_clustering_size 20 -s
 BLOCK_GDS_qev_cluster     := $(BUILD)/qev_lane/9_final.gds
 CLOCK_ROOTS_qev_cluster   := core_clk fabric_clk
 ROUTE_ITERATIONS_qev_cluster := 10
+# Hold repair with the HB delay cells, as in the lane (3,030 buffers at the tree stage of run
+# cluster-cts-12 with BUFx2 alone, 1,295 with them in a trial); the global-route stage repairs to the
+# tree stage's and the ECO's 10 ps, since its 15 ps took 1,535 buffers on scan hops in cluster-grt-11
+HOLD_CELLS_qev_cluster    := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+GRT_HOLD_MARGIN_PS_qev_cluster := 10
 # Mode-register outputs whose nets get one repair without their case analysis (flow/place_global.tcl)
 CASE_FREE_PINS_qev_cluster := test_mode/QN
 # Test modes whose hold is repaired after the clock tree, capture first (flow/hold_test.tcl)
