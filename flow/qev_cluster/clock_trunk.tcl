@@ -126,6 +126,25 @@ dict for {region iterms} $core_groups {
 }
 detailed_placement
 
+# Trunk wires
+# The port wires, the entry repeaters, the multiplexers' outputs, the trunk and the feeds run for
+# hundreds of um beside signal wires. In a rebuild with the HB hold cells (run cluster-eco-14) their
+# coupling capacitance doubled on the same routes (tck's entry net 3.4 to 15.5 fF, the core entry
+# net 3.4 to 7.9 fF), insertion from tck in the scan modes rose by 27 ps to 599.6 ps at SS and
+# skew across the hierarchy to 103.4 ps. They are routed at twice the minimum spacing on the clock
+# layers, so that their neighbours stay a track away.
+create_ndr -name clock_trunk_2s -spacing {M4:M7 *2}
+set trunk_wires {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^(test_)?clock_(entry|trunk|feed)_.+_out$} $name] || [regexp {_core_out$} $name] ||
+        $name in {clk tck} || $net eq $root_net} {
+        assign_ndr -ndr clock_trunk_2s -net $name
+        lappend trunk_wires $name
+    }
+}
+puts "clock trunk: [llength $trunk_wires] nets at twice the minimum spacing"
+
 # Nets for the tree builder
 # Every net into a register, latch or clock-gate clock pin: the taps, the fabric and test clocks.
 set clock_nets {}
