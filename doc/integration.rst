@@ -446,9 +446,12 @@ FF. The items below remain open.
   at the SRAM inputs passes at FF in every mode.
 * The lanes' clock skew is 82.6 ps flat at SS against the 80 ps of the
   specification (74.5 ps at FF).
-* The top holds 4,632 hold buffers (run cluster-eco-13), far above the few
-  hundred aimed at: the input ports count from 0 ps of minimum delay, and
-  the global-route stage repairs the shift hops to 15 ps.
+* The top of the hand-off holds 4,632 hold buffers (run cluster-eco-13),
+  far above the few hundred aimed at. A later rebuild of the top with hold
+  delay cells, a 10 ps margin at global routing and spaced clock-trunk
+  wires (run cluster-eco-15, commit 94728a7) holds 1,415 and ends in
+  SIGNOFF PASS, but its hand-off views have not been written, so the
+  figures of these notes remain those of run cluster-eco-13.
 * The SRAM timing and power rest on the kit's typical-only abstracts, so
   every figure that includes them is an estimate.
 * The IDCODE is 0x1051E001. Its manufacturer field (bits 11:1) is a

@@ -110,3 +110,12 @@ cluster-cts-12,2026-12-27,abc1797,qev_cluster,clock tree,11.6,0,9.5,,,,"release 
 cluster-grt-11,2026-12-27,abc1797,qev_cluster,global route,2.3,,13.7,0,,,"release run; database byte-equal to cluster-grt-10; 1,535 hold buffers"
 cluster-route-11,2026-12-27,abc1797,qev_cluster,detailed route,64.0,0,1.9,,0,,"release run; database byte-equal to cluster-route-10"
 cluster-eco-13,2026-12-27,abc1797,qev_cluster,ECO and GDS,64.7,0,7.8,,0,3508.9,"release run; ECO database byte-equal to trial cluster-eco-12: the four bus_rdata registers moved to clknet_leaf_0, 7 hold buffers (func), 1 (test modes), last pass nothing to repair; 4,628 hold buffers; SIGNOFF PASS (29 checks) and --release SIGNOFF PASS (30), setup +65.1 ps, hold +1.8 ps; IR VDD 1.55%, VSS 1.45%; flat setup +45.8 ps SS, hold +8.4 ps"
+lane-grt-9,2026-12-28,1cee4c5,qev_lane,global route,-1.0,-1.0,14.6,0,,,"scratch check of the edited global-route script on the tree-stage database of lane-cts-10, six threads: database byte-equal to lane-grt-8 (the lane keeps its 15 ps margin)"
+cluster-cts-13,2026-12-28,1cee4c5,qev_cluster,clock tree,11.7,0,-2.0,,,,"scratch rebuild from cluster-place-11 (views of lane-eco-14) in a copy of the release build folder, ten threads; HB delay cells: 1,106 hold cells in the flow's constraints (2,481 in cluster-cts-12) and 189 in the test modes (549); hold -2.0 ps at FF after the last detailed placement"
+cluster-grt-12,2026-12-28,1cee4c5,qev_cluster,global route,1.8,0,9.7,0,,,"hold margin 10 ps: 23 hold cells (1,535 at 15 ps in cluster-grt-11)"
+cluster-route-12,2026-12-28,1cee4c5,qev_cluster,detailed route,64.3,0,-1.8,,0,,"7,331 violations after the first iteration, 0 at the end"
+cluster-eco-14,2026-12-28,1cee4c5,qev_cluster,ECO and GDS,64.4,0,7.7,,0,3311.9,"45 hold cells (func), 15 (test modes), last pass nothing to repair; 1,378 hold cells (4,632 in cluster-eco-13); SIGNOFF PASS (29 checks), setup +64.9 ps, hold +9.9 ps, IR VDD 1.55% VSS 1.45%, 214.52 mW; own checks pass but clock-insertion: skew across the hierarchy 103.4 ps and tck insertion 599.6 ps at SS, from doubled coupling on the clock entry and trunk wires"
+cluster-cts-14,2026-12-28,94728a7,qev_cluster,clock tree,11.7,0,-2.0,,,,"second scratch rebuild from cluster-place-11; as cluster-cts-13 with the 35 trunk nets under a twice-minimum-spacing rule on M4 to M7"
+cluster-grt-13,2026-12-28,94728a7,qev_cluster,global route,-17.7,-117.3,9.7,0,,,"28 hold cells; setup on the router's estimate"
+cluster-route-13,2026-12-28,94728a7,qev_cluster,detailed route,-1.0,-3.1,3.4,,0,,"7,489 violations after the first iteration, 0 at the end; setup -1.0 ps on a u_collect path through a long wire"
+cluster-eco-15,2026-12-28,94728a7,qev_cluster,ECO and GDS,50.8,0,9.2,,0,3315.5,"first pass: setup repaired from -1.0 to +41.5 ps, hold at 67 endpoints (17 insertion points), 666 nets routed again; test-mode pass 4 points, 262 nets; last pass nothing to repair; 1,415 hold cells (92 new in the ECO); SIGNOFF PASS (29 checks), setup +50.8 ps, hold +9.2 ps, IR VDD 1.55% VSS 1.45%, 214.48 mW, clock edge 40.6 ps; own checks pass but the pending lane skew and SRAM lead; insertion 498.9 ps from clk and 545.1 ps from tck at SS, skew across the hierarchy 93.5 ps"

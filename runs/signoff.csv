@@ -1,18 +1,18 @@
 name,figure,value
 qev_cluster,bench_cycles_per_point,942
-qev_cluster,cell_area_um2,3508.87
+qev_cluster,cell_area_um2,3315.52
 qev_cluster,core_area_um2,145636
 qev_cluster,die_area_um2,147300
 qev_cluster,excepted_endpoints,780
 qev_cluster,exceptions,31
-qev_cluster,hold_slack_ns,0.001778
+qev_cluster,hold_slack_ns,0.009209
 qev_cluster,max_delays_ns,23.176
 qev_cluster,period_ns,1.176
-qev_cluster,power_mw,214.717
-qev_cluster,setup_slack_ns,0.065148
+qev_cluster,power_mw,214.478
+qev_cluster,setup_slack_ns,0.050757
 qev_cluster,synth_cells,19140
 qev_cluster,timed_endpoints,47448
-qev_cluster,wire_length_um,338417
+qev_cluster,wire_length_um,335801
 qev_lane,bench_cycles_per_product,144
 qev_lane,cell_area_um2,7745.52
 qev_lane,core_area_um2,21812.3

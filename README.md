@@ -70,16 +70,46 @@ top at SS, 15.1 to 28.3 ps and 12.6 to 22.9 ps at FF, against 20 to 30 ps,
 after three attempts. Insertion from `clk` is 524.8 ps at SS (at most
 595 ps) and skew across the hierarchy 98.7 ps (at most 100 ps).
 
+After the release, the top's hold repair was changed at its causes
+(commits 1cee4c5 and 94728a7, `runs/2026-12-28-top-hold.rst`): the top's
+hold repair may use the HB delay cells, as the lane's does; its
+global-route stage repairs hold to 10 ps, as its tree stage and its ECO do
+(15 ps before, which took 1,535 buffers on scan hops); and its 35 clock
+entry and trunk nets are routed at twice the minimum spacing, because the
+new hold cells had doubled the coupling on those wires and pushed insertion
+from `tck` to 599.6 ps and skew across the hierarchy to 103.4 ps in the
+first rebuild (run cluster-eco-14). The top was rebuilt from the release
+placement (run cluster-place-11) on the release lane, in a copy of the
+release build folder, by the commands that `make` gives at that content
+(not by `make signoff` from an empty folder). The lane is unchanged: its
+global-route stage, run again with the edited script, wrote a database
+byte-equal to the release's.
+
+The rebuilt top (run cluster-eco-15) is **signed off**: its whole `signoff
+run` ends in SIGNOFF PASS, 29 checks passed (setup +50.8 ps, hold +9.2 ps,
+every mode and corner; IR VDD 1.55%, VSS 1.45%; 214.48 mW), and `signoff
+run --release` (in the scratch folder's checkout, its own output folder)
+ends in SIGNOFF PASS, 30 checks passed with `record` (16 of 16). It holds 1,415 hold cells against 4,632 in
+the release top (1,295 against 3,030 in the tree stage's database); cell
+area 3,315.5 um2 against 3,508.9 um2. Its own checks pass but the two
+pending items of `make clock-insertion`: flat timing 48 of 48 (setup
++45.8 ps at SS, hold +9.2 ps at FF), chains and scan shift (37,520 bits),
+layout figures, MBIST exit (5,273 cycles), the 20 planted faults and the
+TAP runs; insertion from `clk` 498.9 ps at SS, from `tck` 545.1 ps, skew
+across the hierarchy 93.5 ps. The hand-off views were not written again,
+so the hand-off stays that of release 1.0.
+
 Closed on the layouts of the release run, outside CI: the sign-off and the
 release run of both levels, and every own check of the final layouts but the
-clock-insertion check (above).
+clock-insertion check (above); on the rebuilt top, the same.
 
 Open, each listed in `signoff/pending` with its figure: skew within the
 lanes and the SRAM clock lead (DR-14), both measured by the project's
-clock-insertion check, and the top's 4,632 hold buffers (3,030 of them in
-the tree stage's database), far above the few hundred aimed at, since its
-input ports count from 0 ps of minimum delay and the global-route stage
-repairs hold to 15 ps on the shift hops. The hand-off
+clock-insertion check, and the top's hold cells, 1,415 in the rebuilt top
+(4,632 in the release), still above the few hundred aimed at: 553 on the
+input ports, whose 0 ps minimum delay is read against a reference register
+with no common-path credit, and 537 into the SRAMs' `wd_in`, whose 50 ps
+hold the plan's 20 to 30 ps lead does not cover. The hand-off
 views were written by `make handoff` from the release run (runs lane-eco-14
 and cluster-eco-13), and each level's four SDC files read alone in a plain
 timer session at SS, TT and FF pass (24 sessions, `make check-handoff-sdc`;
@@ -88,7 +118,8 @@ timer session at SS, TT and FF pass (24 sessions, `make check-handoff-sdc`;
 The table below gives the targets against the measured results. Each figure
 names the run it comes from; runs lane-eco-14 and cluster-eco-13 are the
 release run at commit abc1797 (the lane's database is byte-equal to that of
-run lane-eco-12), and `runs/runs.csv` gives the commit of each run.
+run lane-eco-12), run cluster-eco-15 is the rebuilt top at commit 94728a7,
+and `runs/runs.csv` gives the commit of each run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -101,18 +132,18 @@ run lane-eco-12), and `runs/runs.csv` gives the commit of each run.
 | Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-eco-13 |
 | Lane utilization, project definition | 54% (50 to 55%) | 52.5% final | figures script, run lane-eco-14 |
 | Lane hold buffers | | 3,346 final, 1,883 of them after the tree (5,526 in run lane-eco-3) | `make hold-classes-qev_lane`, run lane-eco-12, equal in run lane-eco-14 |
-| Top hold buffers | | 4,632 final (4,628 in run cluster-eco-11), 3,030 of them in the tree stage's database, in all modes (5,539 in run cluster-eco-9, 13,036 in run cluster-eco-7); the aim of a few hundred is not met | `make hold-classes-qev_cluster`, run cluster-eco-13 |
-| SLVT share | at most 28% | lane 4.1% (run lane-eco-14), top 3.5% (run cluster-eco-13) | figures script |
+| Top hold buffers | | 1,415 final in the rebuilt top, 1,295 of them in the tree stage's database, in all modes (run cluster-eco-15); 4,632 and 3,030 in the release top (run cluster-eco-13), 13,036 in run cluster-eco-7; the aim of a few hundred is not met | `make hold-classes-qev_cluster`, runs cluster-eco-15 and cluster-eco-13 |
+| SLVT share | at most 28% | lane 4.1% (run lane-eco-14), top 3.5% (run cluster-eco-13), 4.0% (run cluster-eco-15) | figures script |
 | Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-14); cluster 4,621 to 4,626 (0.11%, run cluster-eco-13) | chain check |
 | Lane setup and hold slack, sign-off | 0 | setup +16.9 ps at SS, hold +8.4 ps at FF, every mode | run lane-eco-14 |
-| Top setup and hold slack | 0 | sign-off: setup +65.1 ps, hold +1.8 ps, every mode and corner; flat: setup +45.8 ps at SS, hold +8.4 ps (scan modes, SS) | run cluster-eco-13, `make flat-timing` |
-| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 41.3 ps at TT (run lane-eco-14); top 45.2 ps at TT (61.3 ps at four `bus_rdata` pins in run cluster-eco-11) | sign-off `clocks`, run cluster-eco-13 |
-| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane 0.53% (run lane-eco-14); top VDD 1.55%, VSS 1.45% (run cluster-eco-13; VDD 1.91% in run cluster-eco-9) | sign-off `ir` |
-| Clock insertion from the cluster pin | at most 595 ps | 524.8 ps from clk at SS, 389.2 ps at FF; 572.2 ps from tck in the scan modes at SS | `make clock-insertion`, run cluster-eco-13 |
-| Skew across the hierarchy | 100 ps | 98.7 ps at SS, 94.5 ps at FF | `make clock-insertion`, run cluster-eco-13 |
+| Top setup and hold slack | 0 | sign-off: setup +65.1 ps, hold +1.8 ps (run cluster-eco-13); setup +50.8 ps, hold +9.2 ps (run cluster-eco-15), every mode and corner; flat: setup +45.8 ps at SS, hold +8.4 ps (run cluster-eco-13) and +9.2 ps (run cluster-eco-15) | sign-off, `make flat-timing` |
+| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 41.3 ps at TT (run lane-eco-14); top 45.2 ps at TT (run cluster-eco-13), 40.6 ps (run cluster-eco-15) | sign-off `clocks` |
+| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane 0.53% (run lane-eco-14); top VDD 1.55%, VSS 1.45% (runs cluster-eco-13 and cluster-eco-15; VDD 1.91% in run cluster-eco-9) | sign-off `ir` |
+| Clock insertion from the cluster pin | at most 595 ps | 524.8 ps from clk at SS, 389.2 ps at FF, 572.2 ps from tck in the scan modes at SS (run cluster-eco-13); 498.9, 367.4 and 545.1 ps (run cluster-eco-15) | `make clock-insertion` |
+| Skew across the hierarchy | 100 ps | 98.7 ps at SS, 94.5 ps at FF (run cluster-eco-13); 93.5 and 84.0 ps (run cluster-eco-15) | `make clock-insertion` |
 | Skew within a lane | 80 ps | 82.6 ps at SS, flat (open); 74.5 ps at FF | `make clock-insertion`, run cluster-eco-13 |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 18.5 to 24.4 ps at SS and 15.1 to 28.3 ps at FF, top 18.6 to 23.4 ps and 12.6 to 22.9 ps, flat (open, DR-14) | `make clock-insertion`, run cluster-eco-13 |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag | `make exit-mbist exit-mbist-fault`, run cluster-eco-13 |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 18.5 to 24.4 ps at SS and 15.1 to 28.3 ps at FF, top 18.6 to 23.4 ps and 12.6 to 22.9 ps (run cluster-eco-13), 19.0 to 21.7 ps and 12.8 to 22.3 ps (run cluster-eco-15), flat (open, DR-14) | `make clock-insertion` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-13 and cluster-eco-15) | `make exit-mbist exit-mbist-fault` |
 
 ## RTL freeze
 
