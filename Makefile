@@ -98,7 +98,7 @@ openroad_env    = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) DESIGN_TOP=$(call design_to
                   BLOCK_LIBS_SLOW="$(BLOCK_LIBS_$(1):%=%_slow.lib)" \
                   BLOCK_LIBS_TYPICAL="$(BLOCK_LIBS_$(1):%=%_typical.lib)" BLOCK_LIBS_FAST="$(BLOCK_LIBS_$(1):%=%_fast.lib)" \
                   CASE_FREE_PINS="$(CASE_FREE_PINS_$(1))" TEST_HOLD_SDCS="$(TEST_HOLD_SDCS_$(1))" \
-                  EARLY_PORTS="$(EARLY_PORTS_$(1))" BRANCH_NETS=$(BRANCH_NETS_$(1)) \
+                  EARLY_PORTS="$(EARLY_PORTS_$(1))" BRANCH_NETS=$(BRANCH_NETS_$(1)) GATE_BALANCE=$(GATE_BALANCE_$(1)) \
                   GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS_$(1))
 run_openroad    = $(call openroad_env,$*) openroad -no_init -no_splash -exit -threads $(THREADS) \
                   $(1) > $(@D)/logs/$(basename $(@F)).log 2>&1

@@ -429,6 +429,88 @@ proc build_early_branches {patterns offset} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates' trees
+# ----------------------------------------------------------------------------
+
+# The tree builder balances a gated tree against the free one only coarsely: in the lane's tree
+# stage (run lane-cts-9) the 2,048 registers under its clock gates were clocked 26 ps before the
+# 6,081 free ones on placement parasitics, 38 ps flat on the routed layout, and those two groups
+# made the lane's skew. Each gate whose registers' mean is ahead of the free registers' mean of its
+# tree gets a buffer of its own ahead of its clock pin (clock_gate_N), fed from the gate's net or a
+# tree-builder net of the same tree within 25 um (the GATE_NETS nearest, six unless a level sets
+# it), whichever with its size brings the gate's registers' mean nearest the free registers' mean.
+proc gate_register_pins {} {
+    set gated {}
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set root [tree_root $net]
+        set driver [$root getFirstOutput]
+        if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            dict lappend gated [[$driver getInst] getName] [$inst getName]/CLK
+        } else {
+            dict lappend free [$root getName] [$inst getName]/CLK
+        }
+    }
+    return [list $gated $free]
+}
+
+proc balance_gated_trees {tolerance} {
+    global tap_masters
+    set block [ord::get_db_block]
+    lassign [gate_register_pins] gated free
+    set report {}
+    set index 0
+    set reach [expr {25.0 * [$block getDbUnitsPerMicron]}]
+    # Tree-builder nets with their drivers' positions and roots, read once
+    set tree_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![builder_net $net]} continue
+        lassign [[$net getFirstOutput] getAvgXY] ok x y
+        lappend tree_nets [list $net $x $y [tree_root $net]]
+    }
+    dict for {gate_name pins} $gated {
+        set gate [$block findInst $gate_name]
+        set clock_pin [$gate findITerm CLK]
+        set parent [$clock_pin getNet]
+        set root [tree_root $parent]
+        if {![dict exists $free [$root getName]]} continue
+        set target [mean_of_pins [dict get $free [$root getName]]]
+        set before [mean_of_pins $pins]
+        if {$before >= $target - $tolerance} {
+            lappend report [format "%-40s %4d registers  mean %6.1f ps  free mean %6.1f ps  kept" \
+                $gate_name [llength $pins] $before $target]
+            continue
+        }
+        lassign [$clock_pin getAvgXY] ok gate_x gate_y
+        set near {}
+        foreach entry $tree_nets {
+            lassign $entry other x y other_root
+            if {$other eq $parent || $other_root ne $root} continue
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$distance <= $reach} {
+                lappend near [list $distance $other]
+            }
+        }
+        set candidates [list $parent]
+        foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {[env_or GATE_NETS 6] - 1}]] {
+            lappend candidates [lindex $entry 1]
+        }
+        set buffer [new_branch_buffer clock_gate_$index $gate_x $gate_y]
+        $clock_pin disconnect
+        $clock_pin connect [[$buffer findITerm Y] getNet]
+        refresh_nets [list $parent]
+        lassign [choose_branch $buffer $pins $candidates $tap_masters $target] input_net master arrival
+        lappend report [format "clock_gate_%-3d %-28s %4d registers  mean %6.1f -> %6.1f ps  free mean %6.1f ps  from %s through %s (%d nets read)" \
+            $index $gate_name [llength $pins] $before $arrival $target [$input_net getName] $master [llength $candidates]]
+        incr index
+    }
+    return $report
+}
+
+# ----------------------------------------------------------------------------
 # Sizing on the routed layout
 # ----------------------------------------------------------------------------
 

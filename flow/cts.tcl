@@ -87,8 +87,16 @@ order_scan_segments
 detailed_placement
 estimate_parasitics -placement
 
-# Own branches for the input port registers and the SRAMs (flow/clock_taps.tcl)
+# Own branches for the clock gates' trees, the input port registers and the SRAMs
+# (flow/clock_taps.tcl). The gates' branches come first, since the port registers' and the SRAMs'
+# targets are read from the registers' arrivals.
 source flow/clock_taps.tcl
+set gate_report {}
+if {[env_or GATE_BALANCE 0]} {
+    sta::worst_slack -max
+    set gate_report [balance_gated_trees 3]
+    estimate_parasitics -placement
+}
 sta::worst_slack -max
 set early_report [build_early_branches $::env(EARLY_PORTS) [env_or EARLY_OFFSET_PS 8]]
 estimate_parasitics -placement
@@ -122,6 +130,7 @@ close $summary
 set summary [open $report a]
 puts $summary "\nSRAM clock lead at SS\n[join $lead_report \n]"
 puts $summary "\nInput port registers' branches at SS\n[join $early_report \n]"
+puts $summary "\nClock gates' branches at SS\n[join $gate_report \n]"
 close $summary
 report_clock_latency -scenes slow -include_internal_latency -digits 1 >> $report
 report_clock_skew -scenes slow -digits 1 >> $report

@@ -27,3 +27,7 @@ ROUTE_ITERATIONS_qev_lane := 10
 HOLD_CELLS_qev_lane       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Input ports whose registers get a clock branch of their own ahead of the tree's mean (flow/clock_taps.tcl)
 EARLY_PORTS_qev_lane      := rst_n lane_id* dsp_in_* res_in_* res_out_ready bist_*
+# Each clock gate's tree is brought to the free registers' mean arrival by a buffer ahead of the
+# gate (flow/clock_taps.tcl): the 2,048 gated registers were clocked 26 ps early at the tree stage
+# and 38 ps early on the routed lane (runs lane-cts-10 and lane-eco-14), which made its skew
+GATE_BALANCE_qev_lane     := 1
