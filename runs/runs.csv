@@ -119,3 +119,7 @@ cluster-cts-14,2026-12-28,94728a7,qev_cluster,clock tree,11.7,0,-2.0,,,,"second 
 cluster-grt-13,2026-12-28,94728a7,qev_cluster,global route,-17.7,-117.3,9.7,0,,,"28 hold cells; setup on the router's estimate"
 cluster-route-13,2026-12-28,94728a7,qev_cluster,detailed route,-1.0,-3.1,3.4,,0,,"7,489 violations after the first iteration, 0 at the end; setup -1.0 ps on a u_collect path through a long wire"
 cluster-eco-15,2026-12-28,94728a7,qev_cluster,ECO and GDS,50.8,0,9.2,,0,3315.5,"first pass: setup repaired from -1.0 to +41.5 ps, hold at 67 endpoints (17 insertion points), 666 nets routed again; test-mode pass 4 points, 262 nets; last pass nothing to repair; 1,415 hold cells (92 new in the ECO); SIGNOFF PASS (29 checks), setup +50.8 ps, hold +9.2 ps, IR VDD 1.55% VSS 1.45%, 214.48 mW, clock edge 40.6 ps; own checks pass but the pending lane skew and SRAM lead; insertion 498.9 ps from clk and 545.1 ps from tck at SS, skew across the hierarchy 93.5 ps"
+lane-cts-11,2026-12-28,62905b4,qev_lane,clock tree,14.6,0,8.8,,,,"scratch trial of GATE_BALANCE on the placement of an interrupted attempt at e67e9f2, six threads: gated registers' mean 228.1 to 248.0 ps against 254.5 ps free, register spread 61.2 to 40.3 ps at SS on placement parasitics; 1,789 hold buffers (1,883 in lane-cts-10)"
+lane-place-9,2026-12-28,62905b4,qev_lane,placement,,,,,,,"release attempt from an empty build folder; databases byte-equal to the interrupted attempt at e67e9f2"
+lane-cts-12,2026-12-28,62905b4,qev_lane,clock tree,14.6,0,8.8,,,,"release attempt; logs and reports equal to trial lane-cts-11, database differs in 80 bytes"
+lane-eco-15,2026-12-28,62905b4,qev_lane,ECO and GDS,-678.4,,-20.8,,2782,7730.4,"release attempt: the first pass's routing stopped on a pin access point (DRT-1231), its retry ended with 3,277 violations; the last pass padded 5,518 cells and moved 3,903, and ended with 2,782 violations; SIGNOFF FAIL (slack, clocks, electrical); the top's ECO on these views failed at -433.1 ps; not a release"

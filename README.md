@@ -99,6 +99,22 @@ TAP runs; insertion from `clk` 498.9 ps at SS, from `tck` 545.1 ps, skew
 across the hierarchy 93.5 ps. The hand-off views were not written again,
 so the hand-off stays that of release 1.0.
 
+A further attempt at the lanes' skew gives each of the lane's seven clock
+gates a buffer of its own ahead of its clock pin in the tree stage
+(commit 62905b4, `runs/2026-12-28-release-1.1.rst`): in a scratch tree
+stage the 2,048 gated registers moved from 26 ps ahead of the free
+registers' mean to 6.5 ps, and the register spread from 61.2 to 40.3 ps at SS
+on placement parasitics (trial run lane-cts-11). A release attempt with it
+from an empty build folder failed in the lane's ECO: the router stopped on a
+pin access point, its retry left 3,277 violations, and the last pass, which
+padded and moved cells across the lane, ended at -678.4 ps of setup with
+2,782 violations, so the lane's `signoff run` ended in SIGNOFF FAIL (run
+lane-eco-15) and the top's ECO failed on its views. The setting
+(`GATE_BALANCE`) is off again, so the flow at the current commit builds
+the lane as release 1.0 did; the fix is unproven on a routed lane, the
+skew stays open, and the ECO's handling of an access-point stop is listed
+as a weakness in the record. There is no release 1.1.
+
 Closed on the layouts of the release run, outside CI: the sign-off and the
 release run of both levels, and every own check of the final layouts but the
 clock-insertion check (above); on the rebuilt top, the same.
