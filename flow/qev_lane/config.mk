@@ -27,8 +27,7 @@ ROUTE_ITERATIONS_qev_lane := 10
 HOLD_CELLS_qev_lane       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Input ports whose registers get a clock branch of their own ahead of the tree's mean (flow/clock_taps.tcl)
 EARLY_PORTS_qev_lane      := rst_n lane_id* dsp_in_* res_in_* res_out_ready bist_*
-# Each clock gate's tree can be brought to the free registers' mean arrival by a buffer ahead of
-# the gate (flow/clock_taps.tcl, GATE_BALANCE=1). It is off: in a release attempt with it on, the
-# lane's ECO stopped on a pin access point and its last pass left setup at -678.4 ps and 2,782
-# routing violations (runs/2026-12-28-release-1.1.rst), so the lane keeps the released tree stage
-GATE_BALANCE_qev_lane     :=
+# Each clock gate's tree is brought to the free registers' mean arrival by a buffer ahead of the
+# gate (flow/clock_taps.tcl): the 2,048 gated registers were clocked 26 ps early at the tree stage
+# and 38 ps early on the routed lane (runs lane-cts-10 and lane-eco-14), which made its skew
+GATE_BALANCE_qev_lane     := 1
