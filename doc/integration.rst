@@ -445,7 +445,12 @@ FF. The items below remain open.
   to 22.9 ps at FF, flat (run cluster-eco-13), against 20 to 30 ps. Hold
   at the SRAM inputs passes at FF in every mode.
 * The lanes' clock skew is 82.6 ps flat at SS against the 80 ps of the
-  specification (74.5 ps at FF).
+  specification (74.5 ps at FF). A later rebuild of both levels with a
+  buffer ahead of each of the lane's clock gates (runs lane-eco-16 and
+  cluster-eco-16, commit 6869b1e) reads 65.6 ps at SS and 61.9 ps at FF
+  and ends in SIGNOFF PASS at both levels, with the lanes' SRAM lead at
+  17.5 to 36.5 ps at SS; its hand-off views have not been written, so the
+  figures of these notes remain those of the release.
 * The top of the hand-off holds 4,632 hold buffers (run cluster-eco-13),
   far above the few hundred aimed at. A later rebuild of the top with hold
   delay cells, a 10 ps margin at global routing and spaced clock-trunk

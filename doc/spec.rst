@@ -623,14 +623,20 @@ again on the extracted parasitics of the routed layout, so that one cell
 moves that branch alone. The fast flavour's sizes step by up to 18 ps at
 an SRAM clock pin, so the ECO may also give a lead buffer the regular or
 low flavour of BUFx2 to BUFx5 (the lane of run lane-eco-12: 21.4 to
-28.3 ps on the ECO's extraction). Each clock gate of the lane (the operand gate and the six register-file
+28.3 ps on the ECO's extraction).
+
+Each clock gate of the lane (the operand gate and the six register-file
 entries' gates) has a buffer of its own ahead of its clock pin, fed from the
 gate's net or one of the six tree-builder nets of the same tree nearest it
 within 25 um, whichever with its size brings the mean arrival of the gate's
 registers nearest the mean of the free registers, on placement parasitics
 at SS: the tree builder left the 2,048 gated registers 26 ps ahead of the
 6,081 free ones (run lane-cts-10), and the two groups made most of the
-lane's skew. The registers behind the data inputs of each level
+lane's skew, 82.6 ps at SS in release 1.0. With the buffers the skew within
+a lane reads 65.6 ps at SS and 61.9 ps at FF, flat (runs lane-eco-16 and
+cluster-eco-16).
+
+The registers behind the data inputs of each level
 are clocked on branches of their own, each a buffer at the centre of up to
 16 registers along the edge, fed from the tree net that brings them 8 ps
 ahead of the tree's mean arrival, and sized again in the ECO stage in the

@@ -123,3 +123,9 @@ lane-cts-11,2026-12-28,62905b4,qev_lane,clock tree,14.6,0,8.8,,,,"scratch trial 
 lane-place-9,2026-12-28,62905b4,qev_lane,placement,,,,,,,"release attempt from an empty build folder; databases byte-equal to the interrupted attempt at e67e9f2"
 lane-cts-12,2026-12-28,62905b4,qev_lane,clock tree,14.6,0,8.8,,,,"release attempt; logs and reports equal to trial lane-cts-11, database differs in 80 bytes"
 lane-eco-15,2026-12-28,62905b4,qev_lane,ECO and GDS,-678.4,,-20.8,,2782,7730.4,"release attempt: the first pass's routing stopped on a pin access point (DRT-1231), its retry ended with 3,277 violations; the last pass padded 5,518 cells and moved 3,903, and ended with 2,782 violations; SIGNOFF FAIL (slack, clocks, electrical); the top's ECO on these views failed at -433.1 ps; not a release"
+lane-eco-16,2026-12-28,6869b1e,qev_lane,ECO and GDS,15.4,0,10.1,,0,7730.4,"on lane-route-9 of the failed attempt at 62905b4 (inputs byte-equal), GATE_BALANCE on; first pass as lane-eco-15 (117 hold buffers, 1,669 nets), its router stopped at u_colbuf.ram_rdata[869]/SE and the pass went on in a new session with net888 listed: no violation; last pass 22 hold buffers, 320 nets, no violation; 3,198 hold buffers (1,789 after the tree); utilization 52.4%; SIGNOFF PASS (28 checks), setup +15.4 ps SS, hold +10.1 ps FF, clock edge 45.1 ps at TT; skew within each lane 65.6 ps at SS and 61.9 ps at FF, flat"
+cluster-place-12,2026-12-28,6869b1e,qev_cluster,detailed placement,56.8,,,,,,"on the views of lane-eco-16; synthesis kept from the attempt at 62905b4 (inputs byte-equal)"
+cluster-cts-15,2026-12-28,6869b1e,qev_cluster,clock tree,1.4,0,1.7,,,,"1,140 hold cells in the flow's constraints, 182 and 4 in the test modes"
+cluster-grt-14,2026-12-28,6869b1e,qev_cluster,global route,0.5,0,10.0,0,,,"30 hold cells"
+cluster-route-14,2026-12-28,6869b1e,qev_cluster,detailed route,55.6,0,-19.7,,0,,"7,998 violations after the first iteration, 0 at the end; hold -33.4 ps at SS and -19.7 ps at FF before the ECO"
+cluster-eco-16,2026-12-28,6869b1e,qev_cluster,ECO and GDS,55.7,0,9.0,,0,3310.9,"first pass: 27 hold buffers, 413 nets routed again (no router stop), setup after routing -94.5 ps at SS on scan_en into the hrdata scan enables; test-mode pass 21 hold buffers, 113 nets; last pass one threshold-voltage swap, +55.5 ps; 1,404 hold cells (1,326 after the tree); SIGNOFF PASS (29 checks), setup +55.7 ps, hold +9.0 ps, IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 43.3 ps at TT; own checks pass but the SRAM lead in clock-insertion: insertion 499.3 ps from clk and 549.1 ps from tck at SS, skew across the hierarchy 91.0 ps"

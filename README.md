@@ -14,7 +14,7 @@ cluster has 20 SRAM macros.
 ![Final lane](runs/img/qev_lane_final.png)
 
 The picture is rendered from the GDS of the final lane (`qev_lane`, run
-lane-eco-14 of the release run, commit abc1797) with KLayout, M1 to M6
+lane-eco-16, commit 6869b1e) with KLayout, M1 to M6
 drawn: the four column-buffer macros upright in the corners (the kit's
 64x256 SRAM has no layout, so they are drawn as outlines from its LEF), the
 M5 and M6 power straps over the whole block, the dispatch and result pins on
@@ -23,7 +23,7 @@ the west and east edges and the clock pin at the middle of the south edge.
 ![Top](runs/img/qev_cluster_final.png)
 
 The second picture is rendered the same way from the GDS of the top
-(`qev_cluster`, run cluster-eco-13 of the release run, commit abc1797), M1
+(`qev_cluster`, run cluster-eco-16, commit 6869b1e), M1
 to M9 drawn: the four lanes in a 2 x 2 array, the staging and constant SRAMs
 in the west strip, the result SRAM in the east strip, the AHB-Lite slave,
 MBIST, TAP and clock entry in the south strip, and the M8 and M9 supply
@@ -101,41 +101,69 @@ so the hand-off stays that of release 1.0.
 
 A further attempt at the lanes' skew gives each of the lane's seven clock
 gates a buffer of its own ahead of its clock pin in the tree stage
-(commit 62905b4, `runs/2026-12-28-release-1.1.rst`): in a scratch tree
-stage the 2,048 gated registers moved from 26 ps ahead of the free
-registers' mean to 6.5 ps, and the register spread from 61.2 to 40.3 ps at SS
-on placement parasitics (trial run lane-cts-11). A release attempt with it
-from an empty build folder failed in the lane's ECO: the router stopped on a
-pin access point, its retry left 3,277 violations, and the last pass, which
-padded and moved cells across the lane, ended at -678.4 ps of setup with
-2,782 violations, so the lane's `signoff run` ended in SIGNOFF FAIL (run
-lane-eco-15) and the top's ECO failed on its views. The setting
-(`GATE_BALANCE`) is off again, so the flow at the current commit builds
-the lane as release 1.0 did; the fix is unproven on a routed lane, the
-skew stays open, and the ECO's handling of an access-point stop is listed
-as a weakness in the record. There is no release 1.1.
+(`GATE_BALANCE`, commit 62905b4, `runs/2026-12-28-release-1.1.rst`). Its
+first release attempt from an empty build folder failed in the lane's ECO:
+the router stopped on a pin without an access point, and a second
+`detailed_route` in the same session began from the stopped router's state
+and left 3,277 violations, over which the last pass spread cells until
+setup was -678.4 ps (run lane-eco-15, SIGNOFF FAIL). Commit 6869b1e
+(`runs/2026-12-28-gate-rebuild.rst`) saves each ECO pass's database before
+detailed routing and, on such a stop, routes it again in a new session with
+that pin's net's wires destroyed; on the failed lane's database that
+routed to no violation. A pass whose router leaves more than 100
+violations now fails.
 
-Closed on the layouts of the release run, outside CI: the sign-off and the
-release run of both levels, and every own check of the final layouts but the
-clock-insertion check (above); on the rebuilt top, the same.
+**Current state: both levels rebuilt at commit 6869b1e and signed off**
+(runs lane-eco-16 and cluster-eco-16). A fresh clone of 6869b1e ran `make
+-j2 -k signoff` to its end on a copy of the failed attempt's build folder:
+the lane's stages up to detailed routing and the top's synthesis, whose
+inputs are byte-equal at both commits, were kept from that attempt (built
+from an empty folder at 62905b4), and the lane's ECO and every later stage
+of both levels ran at 6869b1e. `make signoff` from an empty folder at
+6869b1e was not run, so this state is not named a release; release 1.0
+stays the last release. The lane's `signoff run` ends in SIGNOFF PASS, 28
+checks passed (setup +15.4 ps at SS, hold +10.1 ps at FF), and the top's
+`signoff run` ends in SIGNOFF PASS, 29 checks passed (setup +55.7 ps,
+hold +9.0 ps, every mode and corner; IR VDD 1.55%, VSS 1.45%; 214.6 mW).
+`signoff run --release` in the clone (each level with its own output folder,
+against `runs/signoff.csv` of this rebuild) ends in SIGNOFF PASS on both
+levels: the lane 29 checks passed with `record` (15 of 15 figures), the top
+30 with `record` (16 of 16). The lane's skew now meets its limit: 65.6 ps at
+SS and 61.9 ps at FF within each lane, flat (82.6 ps in release 1.0). The
+lane
+holds 3,198 hold buffers (3,346 in release 1.0), 1,789 of them after the
+tree stage (1,883); the top 1,404 (1,415 in run cluster-eco-15). The own
+checks of the final layouts pass but the pending SRAM lead in `make
+clock-insertion`: flat timing 48 of 48 (setup +46.2 ps at SS, hold
++9.7 ps), chains and scan shift of both levels, layout figures (lane
+utilization 52.4%, SLVT 4.1% of the lane's cells and 4.1% of the top's),
+MBIST exit (5,273 cycles, all 20 macros passing), the 20 planted faults and
+the TAP runs; insertion 499.3 ps from `clk` and 549.1 ps from `tck` at SS
+(at most 595 ps), skew across the hierarchy 91.0 ps at SS (at most 100 ps).
 
-Open, each listed in `signoff/pending` with its figure: skew within the
-lanes and the SRAM clock lead (DR-14), both measured by the project's
-clock-insertion check, and the top's hold cells, 1,415 in the rebuilt top
-(4,632 in the release), still above the few hundred aimed at: 553 on the
+Closed on the layouts of runs lane-eco-16 and cluster-eco-16, outside CI:
+the `signoff run` of both levels and every own check of the final layouts
+but the SRAM lead (below). Release 1.0 (runs lane-eco-14 and
+cluster-eco-13) remains signed off as recorded above.
+
+Open, each listed in `signoff/pending` with its figure: the SRAM clock
+lead (DR-14), 17.5 to 36.5 ps in the lanes and 18.9 to 22.1 ps at the top
+at SS against 20 to 30 ps, after three attempts; and the top's hold cells,
+1,404, still above the few hundred aimed at: 577 into the SRAMs' `wd_in`,
+whose 50 ps hold the plan's 20 to 30 ps lead does not cover, and 519 on the
 input ports, whose 0 ps minimum delay is read against a reference register
-with no common-path credit, and 537 into the SRAMs' `wd_in`, whose 50 ps
-hold the plan's 20 to 30 ps lead does not cover. The hand-off
-views were written by `make handoff` from the release run (runs lane-eco-14
-and cluster-eco-13), and each level's four SDC files read alone in a plain
-timer session at SS, TT and FF pass (24 sessions, `make check-handoff-sdc`;
-`doc/integration.rst`).
+with no common-path credit. The hand-off views were written by `make
+handoff` from the release run (runs lane-eco-14 and cluster-eco-13), and
+each level's four SDC files read alone in a plain timer session at SS, TT
+and FF pass (24 sessions, `make check-handoff-sdc`; `doc/integration.rst`);
+they were not written again from runs lane-eco-16 and cluster-eco-16.
 
 The table below gives the targets against the measured results. Each figure
-names the run it comes from; runs lane-eco-14 and cluster-eco-13 are the
-release run at commit abc1797 (the lane's database is byte-equal to that of
-run lane-eco-12), run cluster-eco-15 is the rebuilt top at commit 94728a7,
-and `runs/runs.csv` gives the commit of each run.
+names the run it comes from; runs lane-eco-16 and cluster-eco-16 are the
+rebuild at commit 6869b1e, runs lane-eco-14 and cluster-eco-13 the release
+run at commit abc1797 (the lane's database is byte-equal to that of run
+lane-eco-12), run cluster-eco-15 the top rebuilt at commit 94728a7 on the
+release lane, and `runs/runs.csv` gives the commit of each run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -144,22 +172,22 @@ and `runs/runs.csv` gives the commit of each run.
 | Bench runs | all pass, 40 s together | lane and cluster, every run; cluster 21 to 26 s | `signoff run --only bench`, `runs/2026-12-27-benches.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20 (run lane-eco-14); cluster 30 of 30 and 18 of 20, survivors 102 and 103 (run cluster-eco-13) | `signoff run` |
 | Line and branch coverage | 90% | lane 100% and 100%, cluster 100% and 99.8% | `signoff run --only coverage` |
-| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | run lane-eco-14 |
+| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | runs lane-eco-14 and lane-eco-16 |
 | Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | run cluster-eco-13 |
-| Lane utilization, project definition | 54% (50 to 55%) | 52.5% final | figures script, run lane-eco-14 |
-| Lane hold buffers | | 3,346 final, 1,883 of them after the tree (5,526 in run lane-eco-3) | `make hold-classes-qev_lane`, run lane-eco-12, equal in run lane-eco-14 |
-| Top hold buffers | | 1,415 final in the rebuilt top, 1,295 of them in the tree stage's database, in all modes (run cluster-eco-15); 4,632 and 3,030 in the release top (run cluster-eco-13), 13,036 in run cluster-eco-7; the aim of a few hundred is not met | `make hold-classes-qev_cluster`, runs cluster-eco-15 and cluster-eco-13 |
-| SLVT share | at most 28% | lane 4.1% (run lane-eco-14), top 3.5% (run cluster-eco-13), 4.0% (run cluster-eco-15) | figures script |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, run lane-eco-14); cluster 4,621 to 4,626 (0.11%, run cluster-eco-13) | chain check |
-| Lane setup and hold slack, sign-off | 0 | setup +16.9 ps at SS, hold +8.4 ps at FF, every mode | run lane-eco-14 |
-| Top setup and hold slack | 0 | sign-off: setup +65.1 ps, hold +1.8 ps (run cluster-eco-13); setup +50.8 ps, hold +9.2 ps (run cluster-eco-15), every mode and corner; flat: setup +45.8 ps at SS, hold +8.4 ps (run cluster-eco-13) and +9.2 ps (run cluster-eco-15) | sign-off, `make flat-timing` |
-| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 41.3 ps at TT (run lane-eco-14); top 45.2 ps at TT (run cluster-eco-13), 40.6 ps (run cluster-eco-15) | sign-off `clocks` |
-| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane 0.53% (run lane-eco-14); top VDD 1.55%, VSS 1.45% (runs cluster-eco-13 and cluster-eco-15; VDD 1.91% in run cluster-eco-9) | sign-off `ir` |
-| Clock insertion from the cluster pin | at most 595 ps | 524.8 ps from clk at SS, 389.2 ps at FF, 572.2 ps from tck in the scan modes at SS (run cluster-eco-13); 498.9, 367.4 and 545.1 ps (run cluster-eco-15) | `make clock-insertion` |
-| Skew across the hierarchy | 100 ps | 98.7 ps at SS, 94.5 ps at FF (run cluster-eco-13); 93.5 and 84.0 ps (run cluster-eco-15) | `make clock-insertion` |
-| Skew within a lane | 80 ps | 82.6 ps at SS, flat (open); 74.5 ps at FF | `make clock-insertion`, run cluster-eco-13 |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 18.5 to 24.4 ps at SS and 15.1 to 28.3 ps at FF, top 18.6 to 23.4 ps and 12.6 to 22.9 ps (run cluster-eco-13), 19.0 to 21.7 ps and 12.8 to 22.3 ps (run cluster-eco-15), flat (open, DR-14) | `make clock-insertion` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-13 and cluster-eco-15) | `make exit-mbist exit-mbist-fault` |
+| Lane utilization, project definition | 54% (50 to 55%) | 52.4% final (run lane-eco-16); 52.5% (run lane-eco-14) | figures script |
+| Lane hold buffers | | 3,198 final, 1,789 of them after the tree (run lane-eco-16); 3,346 and 1,883 (runs lane-eco-14 and lane-eco-12); 5,526 in run lane-eco-3 | `make hold-classes-qev_lane` |
+| Top hold buffers | | 1,404 final, 1,326 of them in the tree stage's database, in all modes (run cluster-eco-16); 1,415 and 1,295 (run cluster-eco-15); 4,632 and 3,030 in the release top (run cluster-eco-13), 13,036 in run cluster-eco-7; the aim of a few hundred is not met | `make hold-classes-qev_cluster` |
+| SLVT share | at most 28% | lane 4.1% (runs lane-eco-14 and lane-eco-16), top 3.5% (run cluster-eco-13), 4.0% (run cluster-eco-15), 4.1% (run cluster-eco-16) | figures script |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%, runs lane-eco-14 and lane-eco-16); cluster 4,621 to 4,626 (0.11%, runs cluster-eco-13 and cluster-eco-16) | chain check |
+| Lane setup and hold slack, sign-off | 0 | setup +15.4 ps at SS, hold +10.1 ps at FF, every mode (run lane-eco-16); +16.9 and +8.4 ps (run lane-eco-14) | sign-off |
+| Top setup and hold slack | 0 | sign-off: setup +55.7 ps, hold +9.0 ps (run cluster-eco-16); +65.1 and +1.8 ps (run cluster-eco-13); +50.8 and +9.2 ps (run cluster-eco-15), every mode and corner; flat: setup +46.2 ps at SS, hold +9.7 ps (run cluster-eco-16) | sign-off, `make flat-timing` |
+| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 45.1 ps at TT (run lane-eco-16), 41.3 ps (run lane-eco-14); top 43.3 ps at TT (run cluster-eco-16), 45.2 ps (run cluster-eco-13) | sign-off `clocks` |
+| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane VSS 0.55%, VDD 0.41% (run lane-eco-16), 0.53% (run lane-eco-14); top VDD 1.55%, VSS 1.45% (runs cluster-eco-13, cluster-eco-15 and cluster-eco-16) | sign-off `ir` |
+| Clock insertion from the cluster pin | at most 595 ps | 499.3 ps from clk at SS, 366.8 ps at FF, 549.1 ps from tck in the scan modes at SS (run cluster-eco-16); 524.8, 389.2 and 572.2 ps (run cluster-eco-13) | `make clock-insertion` |
+| Skew across the hierarchy | 100 ps | 91.0 ps at SS, 85.4 ps at FF (run cluster-eco-16); 98.7 and 94.5 ps (run cluster-eco-13) | `make clock-insertion` |
+| Skew within a lane | 80 ps | 65.6 ps at SS, 61.9 ps at FF, flat, in each lane and mode (run cluster-eco-16, lanes of run lane-eco-16); 82.6 ps at SS in release 1.0 (run cluster-eco-13) | `make clock-insertion` |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 17.5 to 36.5 ps at SS and 18.3 to 37.2 ps at FF, top 18.9 to 22.1 ps and 12.6 to 22.9 ps (run cluster-eco-16); lanes 18.5 to 24.4 ps at SS in release 1.0 (run cluster-eco-13); flat (open, DR-14) | `make clock-insertion` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-13, cluster-eco-15 and cluster-eco-16) | `make exit-mbist exit-mbist-fault` |
 
 ## RTL freeze
 
