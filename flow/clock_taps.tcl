@@ -514,6 +514,21 @@ proc balance_gated_trees {tolerance} {
 # Sizing on the routed layout
 # ----------------------------------------------------------------------------
 
+# Each master in turn on the instance, which keeps the first whose miss (a lambda for apply, given
+# args) is at least 0.5 ps below the best before it; returns that master and its miss
+proc choose_master {inst masters best best_miss miss args} {
+    foreach master $masters {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set value [apply $miss {*}$args]
+        if {$value < $best_miss - 0.5} {
+            set best $master
+            set best_miss $value
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    return [list $best $best_miss]
+}
+
 # Each branch buffer takes the size whose arrival on the extracted parasitics is nearest its
 # target; the input wire stays, so only the cell and its pin capacitance change. Returns the
 # report lines and the resized instances.
@@ -555,22 +570,92 @@ proc size_branches {lead offset} {
         set old [[$inst getMaster] getName]
         set before [mean_of_pins $sinks]
         set masters [expr {[string match clock_early_* $name] ? [group_masters] : $tap_masters}]
-        set best ""
-        set best_arrival 1e9
-        foreach master $masters {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            set arrival [mean_of_pins $sinks]
-            if {abs($arrival - $target) < abs($best_arrival - $target) - 0.5} {
-                set best $master
-                set best_arrival $arrival
-            }
-        }
-        $inst swapMaster [[ord::get_db] findMaster $best]
+        set best [lindex [choose_master $inst $masters "" 1e9 \
+                              {{sinks target} {expr {abs([mean_of_pins $sinks] - $target)}}} $sinks $target] 0]
+        set best_arrival [mean_of_pins $sinks]
         if {$best ne $old} {
             lappend resized $inst
         }
         lappend report [format "%-16s %-20s -> %-20s  %6.1f -> %6.1f ps ahead of %6.1f ps (target %5.1f)" $name \
             $old $best [expr {$reference - $before}] [expr {$reference - $best_arrival}] $reference [expr {$reference - $target}]]
+    }
+    return [list $report $resized]
+}
+
+# ----------------------------------------------------------------------------
+# Lead trim after the ECO's rerouting
+# ----------------------------------------------------------------------------
+
+# A sink's latency at one corner, midway between its early and late arrival from the rising edge
+# of clk, as sign-off's clock insertion check reads it
+proc mid_latency {name scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 [timer_pin $name]
+    set text [sta::redirect_string_end]
+    foreach {line clock rise} [regexp -all -inline -line {^\((\S+) \^\) r (\S+) f \S+} $text] {
+        if {$clock eq "clk" && [regexp {^(-?[0-9.]+):(-?[0-9.]+)$} $rise -> early late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    error "no rising arrival of clk at $name"
+}
+
+proc sram_leads {sink registers} {
+    set leads {}
+    foreach scene {slow fast} {
+        set total 0.0
+        foreach register $registers {
+            set total [expr {$total + [mid_latency $register $scene]}]
+        }
+        lappend leads [expr {$total / [llength $registers] - [mid_latency $sink $scene]}]
+    }
+    return $leads
+}
+
+# The first pass sizes each SRAM lead buffer on the parasitics of the routing before it, and its
+# rerouting moves the lead: every net of a resized buffer is routed again, the input net too,
+# and in run lane-eco-16 the new route of u_colbuf.u_ram1's parent trunk net arrived 10 ps
+# earlier, which left that SRAM 36.5 ps ahead at SS against the 29.1 ps that the sizing read.
+# The last pass, on the parasitics of that rerouting, sizes again each lead buffer whose lead
+# at SS or FF lies outside the band, to the master whose worse corner is nearest the band's
+# middle. Returns the report lines and the resized instances.
+proc trim_sram_leads {low high} {
+    global tap_masters
+    set middle [expr {($low + $high) / 2.0}]
+    set report {}
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clock_lead_\d+$} $name]} continue
+        set sink ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set macro [$iterm getInst]
+                set sink [$macro getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {$sink eq ""} {
+            error "trim: $name drives no SRAM clock pin"
+        }
+        set registers [sram_wrapper_pins $macro]
+        set old [[$inst getMaster] getName]
+        lassign [sram_leads $sink $registers] slow_before fast_before
+        if {min($slow_before, $fast_before) >= $low && max($slow_before, $fast_before) <= $high} {
+            lappend report [format "%-16s %-20s kept  lead %5.1f ps at SS, %5.1f ps at FF" $name $old $slow_before $fast_before]
+            continue
+        }
+        set miss_of {{sink registers middle} {
+            lassign [sram_leads $sink $registers] slow fast
+            expr {max(abs($slow - $middle), abs($fast - $middle))}
+        }}
+        set best [lindex [choose_master $inst $tap_masters $old [apply $miss_of $sink $registers $middle] \
+                              $miss_of $sink $registers $middle] 0]
+        set best_leads [sram_leads $sink $registers]
+        if {$best ne $old} {
+            lappend resized $inst
+        }
+        lappend report [format "%-16s %-20s -> %-20s  lead %5.1f -> %5.1f ps at SS, %5.1f -> %5.1f ps at FF" $name \
+            $old $best $slow_before [lindex $best_leads 0] $fast_before [lindex $best_leads 1]]
     }
     return [list $report $resized]
 }

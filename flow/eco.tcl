@@ -35,7 +35,9 @@
 # pass's rerouting took it below ECO_CHECK_HOLD_PS (5 ps) at SS or FF: the first pass repairs on
 # the parasitics it has, estimates for its new cells' nets, and after rerouting 1,318 nets the
 # lane's hold at FF fell from +10.0 to -0.7 ps on a shift hop into dsp_out_data_reg[71]
-# (run lane-eco-11). Where setup and hold are both above those bounds, it changes nothing.
+# (run lane-eco-11). Before that repair it sizes again each SRAM lead buffer whose lead left its
+# band in the first pass's rerouting (trim_sram_leads in flow/clock_taps.tcl). Where the leads
+# are within their band and setup and hold above those bounds, it changes nothing.
 
 source flow/settings.tcl
 source flow/clock_taps.tcl

@@ -9,13 +9,6 @@
 note [slack_line "before:"]
 set setup_margin [env_or ECO_SETUP_MARGIN_PS 15]
 set hold_floor   [env_or ECO_CHECK_HOLD_PS 5]
-set setup_low [expr {[sta::worst_slack -corner slow -max] < $setup_margin}]
-set hold_low  [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < $hold_floor}]
-if {$pass eq "check" && !$setup_low && !$hold_low} {
-    note "functional setup at SS is above the $setup_margin ps margin and hold above $hold_floor ps at SS and FF: nothing to repair"
-    close $report
-    exit
-}
 
 # Router violations
 # Each violation in the router's report: its box and the nets it names.
@@ -54,6 +47,24 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The last pass: SRAM leads trimmed first, since the repair must see the clock that they give
+if {$pass eq "check"} {
+    lassign [trim_sram_leads {*}[env_or SRAM_LEAD_BAND_PS "20 30"]] trim_report trimmed
+    foreach line $trim_report {
+        note "trim $line"
+    }
+    if {[llength $trimmed]} {
+        note [slack_line "after the trim:"]
+    }
+    set setup_low [expr {[sta::worst_slack -corner slow -max] < $setup_margin}]
+    set hold_low  [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < $hold_floor}]
+    if {!$setup_low && !$hold_low && ![llength $trimmed]} {
+        note "SRAM leads within their band, functional setup at SS above the $setup_margin ps margin and hold above $hold_floor ps at SS and FF: nothing to repair"
+        close $report
+        exit
+    }
+}
 
 # Timing repair on the extracted parasitics
 # Setup is repaired to a margin, since rerouting the touched nets and sign-off's own extraction
