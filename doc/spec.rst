@@ -623,7 +623,11 @@ again on the extracted parasitics of the routed layout, so that one cell
 moves that branch alone. The fast flavour's sizes step by up to 18 ps at
 an SRAM clock pin, so the ECO may also give a lead buffer the regular or
 low flavour of BUFx2 to BUFx5 (the lane of run lane-eco-12: 21.4 to
-28.3 ps on the ECO's extraction).
+28.3 ps on the ECO's extraction). The first pass routes every net of a
+resized buffer again, its input net too, which moved one lane lead by
+13 ps (run lane-eco-16), so the ECO's last pass sizes a lead buffer once
+more where the lead left its band, on the parasitics of that rerouting and
+at SS and FF together.
 
 Each clock gate of the lane (the operand gate and the six register-file
 entries' gates) has a buffer of its own ahead of its clock pin, fed from the

@@ -93,7 +93,8 @@ lane-eco-16: the first pass repaired hold at 27 points and routed 413 nets
 again to no violation, which left setup at -94.5 ps at SS on ``scan_en``
 into the ``hrdata`` registers' scan enables (79 endpoints); the test-mode
 pass added 21 hold buffers on 113 nets; the last pass repaired that setup
-with one threshold-voltage swap on the ``scan_en`` path (+55.5 ps at SS),
+by resizing the first pass's delay cell on ``scan_en`` (``hold7346``,
+HB4xp67 to BUFx4 of the super-low flavour; +55.5 ps at SS),
 with no net to route again. No router stop at the top.
 
 4. Results

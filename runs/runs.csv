@@ -128,4 +128,5 @@ cluster-place-12,2026-12-28,6869b1e,qev_cluster,detailed placement,56.8,,,,,,"on
 cluster-cts-15,2026-12-28,6869b1e,qev_cluster,clock tree,1.4,0,1.7,,,,"1,140 hold cells in the flow's constraints, 182 and 4 in the test modes"
 cluster-grt-14,2026-12-28,6869b1e,qev_cluster,global route,0.5,0,10.0,0,,,"30 hold cells"
 cluster-route-14,2026-12-28,6869b1e,qev_cluster,detailed route,55.6,0,-19.7,,0,,"7,998 violations after the first iteration, 0 at the end; hold -33.4 ps at SS and -19.7 ps at FF before the ECO"
-cluster-eco-16,2026-12-28,6869b1e,qev_cluster,ECO and GDS,55.7,0,9.0,,0,3310.9,"first pass: 27 hold buffers, 413 nets routed again (no router stop), setup after routing -94.5 ps at SS on scan_en into the hrdata scan enables; test-mode pass 21 hold buffers, 113 nets; last pass one threshold-voltage swap, +55.5 ps; 1,404 hold cells (1,326 after the tree); SIGNOFF PASS (29 checks), setup +55.7 ps, hold +9.0 ps, IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 43.3 ps at TT; own checks pass but the SRAM lead in clock-insertion: insertion 499.3 ps from clk and 549.1 ps from tck at SS, skew across the hierarchy 91.0 ps"
+cluster-eco-16,2026-12-28,6869b1e,qev_cluster,ECO and GDS,55.7,0,9.0,,0,3310.9,"first pass: 27 hold buffers, 413 nets routed again (no router stop), setup after routing -94.5 ps at SS on scan_en into the hrdata scan enables; test-mode pass 21 hold buffers, 113 nets; last pass resized the first pass's delay cell hold7346 (HB4xp67) on scan_en to BUFx4_SL, +55.5 ps; 1,404 hold cells (1,326 after the tree); SIGNOFF PASS (29 checks), setup +55.7 ps, hold +9.0 ps, IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 43.3 ps at TT; own checks pass but the SRAM lead in clock-insertion: insertion 499.3 ps from clk and 549.1 ps from tck at SS, skew across the hierarchy 91.0 ps"
+lane-eco-17,2026-12-28,271497f,qev_lane,ECO last pass and GDS (trial),15.5,0,9.9,,0,7730.4,"trial of the SRAM lead trim on a copy of lane-eco-16's final database, four threads: clock_lead_1 BUFx5_L to BUFx2_SL, clock_lead_2 BUFx4_L to BUFx3_SL, clock_lead_3 BUFx3_SL to BUFx5_SL, 32 nets routed again, no violation; leads 19.0 to 28.1 ps at SS and 20.3 to 29.0 ps at FF (17.5 to 36.5 and 18.3 to 37.2 ps before); SIGNOFF PASS (29 checks); not a flow run"
