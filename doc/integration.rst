@@ -15,11 +15,16 @@ specified in "QEV Cluster Interface" and are not repeated here.
 
 Every figure below names the run it was measured on. The hand-off files
 of both levels were written by ``make handoff`` from the final databases of
-the release run, runs lane-eco-14 and cluster-eco-13 (commit abc1797), and
-each level's four SDC files read alone at SS, TT and FF pass (24
-sessions). Both levels end in SIGNOFF PASS (Section 8). The outline, pins
-and clock figures of Sections 1 and 2 are read from the hand-off files of
-that run, and so are the MBIST and TAP results of Section 7.2.
+release 1.1, runs lane-eco-18 and cluster-eco-17 (commit 7690008), and each
+level's four SDC files read alone at SS, TT and FF pass (24 sessions). Both
+levels end in SIGNOFF PASS (Section 8). The clock figures of Section 2 are
+read from the hand-off files of release 1.1. The outline and pin positions
+of Section 1 and the MBIST and TAP results of Section 7.2 were read from
+the hand-off of release 1.0 (runs lane-eco-14 and cluster-eco-13, commit
+abc1797) and were not read again from release 1.1, whose floorplan and pin
+scripts are unchanged. The manifest of the release 1.1 hand-off names run
+cluster-eco-16, the newest ECO row of the run table at commit 7690008; its
+views are those of run cluster-eco-17.
 
 1. Outline and Pins
 ===================
@@ -91,30 +96,30 @@ as fast as that cell gives into the pin's load.
 =========  ==========  ==============  =======================================
 Clock      Period      Pin load (SS)   Use
 =========  ==========  ==============  =======================================
-``clk``    1.176 ns    8.27 fF         core, lanes and MBIST, 850 MHz
-``hclk``   2.000 ns    8.55 fF         AHB-Lite slave and bridge, 500 MHz
-``tck``    20.000 ns   17.18 fF        TAP; in the scan modes every register
+``clk``    1.176 ns    8.25 fF         core, lanes and MBIST, 850 MHz
+``hclk``   2.000 ns    7.42 fF         AHB-Lite slave and bridge, 500 MHz
+``tck``    20.000 ns   14.55 fF        TAP; in the scan modes every register
 =========  ==========  ==============  =======================================
 
 The arrivals inside the block are given in the table below. The mean
 register arrival is the one that the hand-off SDC headers state and that the
 port budgets count from. The latest insertion comes from ``make
 clock-insertion``, read flat on the rising edge at every sink. Both are at
-SS on run cluster-eco-13.
+SS on run cluster-eco-17.
 
 =========  ====================  ====================  ====================
 Clock      Modes                 Mean arrival          Latest insertion
 =========  ====================  ====================  ====================
-``clk``    func, mbist           458.1 ps              524.8 ps
-``hclk``   func, mbist           142.3 ps
-``tck``    func, mbist (TAP)     391.1 ps
-``tck``    scan_shift,           504.9 ps              572.2 ps
+``clk``    func, mbist           449.0 ps              506.7 ps
+``hclk``   func, mbist           131.2 ps
+``tck``    func, mbist (TAP)     399.2 ps
+``tck``    scan_shift,           488.4 ps              546.3 ps
            scan_capture
 =========  ====================  ====================  ====================
 
-The specification limits the insertion to 595 ps. Skew is 98.7 ps across
-the hierarchy and 82.6 ps within each lane, against 100 ps and 80 ps; the
-lanes' skew is open (Section 8). In the
+The specification limits the insertion to 595 ps. Skew is 93.3 ps across
+the hierarchy and 67.5 ps within each lane at SS, against 100 ps and 80 ps
+(run cluster-eco-17). In the
 scan modes ``tck`` drives the core and fabric trees through the clock
 multiplexers at the entry, so ``clk`` and ``hclk`` may stop while the chains
 shift.
@@ -222,8 +227,8 @@ typical-only abstracts. The figures are therefore estimates.
 ==============================  ==========  ===============  =================  ==============
 Level                           Power       Current a rail   At 1.25 x power    Run
 ==============================  ==========  ===============  =================  ==============
-``qev_cluster``, lanes within   214.7 mW    307 mA           383 mA             cluster-eco-13
-``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-14
+``qev_cluster``, lanes within   214.7 mW    307 mA           383 mA             cluster-eco-17
+``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-18
 ==============================  ==========  ===============  =================  ==============
 
 Spread over 48 bumps, the cluster draws about 6.4 mA a bump on average at
@@ -240,9 +245,9 @@ as the table below shows.
 ======================  ==============  ============================  ==============
 Level                   Share           Measured at workload power    Run
 ======================  ==============  ============================  ==============
-``qev_lane``            0.6%            0.53%, from its M6 pins       lane-eco-14
-``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-13
-Sum                     2.4%            2.08% (worst rail of each)    both
+``qev_lane``            0.6%            0.55%, from its M6 pins       lane-eco-18
+``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-17
+Sum                     2.4%            2.10% (worst rail of each)    both
 ======================  ==============  ============================  ==============
 
 The shares take the whole of the specification's drop, so the top leaves no
@@ -266,9 +271,9 @@ chain lengths include the four lane chains.
 =========  ==================  ===================  ====================  ==============
 Level      Chain k from        to                   Length (flops)        Run
 =========  ==================  ===================  ====================  ==============
-Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-13
-Top        segment k alone                          557 or 558            cluster-eco-13
-Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-14
+Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-17
+Top        segment k alone                          557 or 558            cluster-eco-17
+Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-18
 =========  ==================  ===================  ====================  ==============
 
 Each top chain crosses five boundaries (into the first lane, between the
@@ -304,8 +309,8 @@ Scan test runs on ``tck`` with the steps below.
 
 Outside the scan modes ``scan_in`` must be held low. ``scan_out`` stays low
 while SCAN_MODE is 0. The scan shift simulation of all eight chains on the
-final netlists of both levels passed on runs lane-eco-14 and cluster-eco-13
-of the release run (``make scan-shift-qev_lane scan-shift-qev_cluster``,
+final netlists of both levels passed on runs lane-eco-18 and cluster-eco-17
+of release 1.1 (``make scan-shift-qev_lane scan-shift-qev_cluster``,
 8,648 and 37,520 bits).
 
 7. Test Sequences and Hand-off Files
@@ -352,7 +357,7 @@ constants again.
 
 The exit simulations replay these files on the final routed netlists of both
 levels with zero-delay cell models (``make exit``). The results on runs
-lane-eco-14 and cluster-eco-13 of the release run, the same as on the first
+lane-eco-14 and cluster-eco-13 of release 1.0, the same as on the first
 runs of these files (lane-eco-3 and cluster-eco-7), are given in the table
 below.
 
@@ -433,30 +438,23 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-Both levels of the release run end in SIGNOFF PASS: the lane of run
-lane-eco-14 and the top of run cluster-eco-13, each also in its
-``signoff run --release`` (``runs/2026-12-27-leaf-release.rst``). Their
-MBIST, planted-fault and TAP exit runs and the scan shift of all chains
-pass on the final netlists, and flat timing passes in every mode at SS and
-FF. The items below remain open.
+Both levels of release 1.1 end in SIGNOFF PASS: the lane of run
+lane-eco-18 and the top of run cluster-eco-17, each also in its ``signoff
+run --release`` (``runs/2026-12-28-release.rst``). Their MBIST,
+planted-fault and TAP exit runs and the scan shift of all chains pass on the
+final netlists, and flat timing passes in every mode at SS and FF. The
+items below remain open.
 
-* The SRAM clock lead over the wrapper registers reads 18.5 to 24.4 ps in
-  the lanes and 18.6 to 23.4 ps at the top at SS, 15.1 to 28.3 ps and 12.6
-  to 22.9 ps at FF, flat (run cluster-eco-13), against 20 to 30 ps. Hold
-  at the SRAM inputs passes at FF in every mode.
-* The lanes' clock skew is 82.6 ps flat at SS against the 80 ps of the
-  specification (74.5 ps at FF). A later rebuild of both levels with a
-  buffer ahead of each of the lane's clock gates (runs lane-eco-16 and
-  cluster-eco-16, commit 6869b1e) reads 65.6 ps at SS and 61.9 ps at FF
-  and ends in SIGNOFF PASS at both levels, with the lanes' SRAM lead at
-  17.5 to 36.5 ps at SS; its hand-off views have not been written, so the
-  figures of these notes remain those of the release.
-* The top of the hand-off holds 4,632 hold buffers (run cluster-eco-13),
-  far above the few hundred aimed at. A later rebuild of the top with hold
-  delay cells, a 10 ps margin at global routing and spaced clock-trunk
-  wires (run cluster-eco-15, commit 94728a7) holds 1,415 and ends in
-  SIGNOFF PASS, but its hand-off views have not been written, so the
-  figures of these notes remain those of run cluster-eco-13.
+* The SRAM clock lead over the wrapper registers reads 16.7 to 38.3 ps in
+  the lanes and 17.1 to 21.8 ps at the top at SS, 17.2 to 39.2 ps and 11.9
+  to 22.5 ps at FF, flat (run cluster-eco-17), against 20 to 30 ps. Hold at
+  the SRAM inputs passes at FF in every mode. A trim of the lead buffers in
+  the ECO's last pass, tried on a copy of a lane after the release (run
+  lane-eco-17), reads 19.0 to 28.1 ps at SS in the lanes; it is not in this
+  hand-off.
+* The top of the hand-off holds 1,424 hold cells (run cluster-eco-17),
+  above the few hundred aimed at, mostly on the SRAMs' ``wd_in`` and on the
+  input ports (``signoff/pending``).
 * The SRAM timing and power rest on the kit's typical-only abstracts, so
   every figure that includes them is an estimate.
 * The IDCODE is 0x1051E001. Its manufacturer field (bits 11:1) is a

@@ -637,8 +637,8 @@ registers nearest the mean of the free registers, on placement parasitics
 at SS: the tree builder left the 2,048 gated registers 26 ps ahead of the
 6,081 free ones (run lane-cts-10), and the two groups made most of the
 lane's skew, 82.6 ps at SS in release 1.0. With the buffers the skew within
-a lane reads 65.6 ps at SS and 61.9 ps at FF, flat (runs lane-eco-16 and
-cluster-eco-16).
+a lane reads 67.5 ps at SS and 64.0 ps at FF, flat, in release 1.1 (runs
+lane-eco-18 and cluster-eco-17).
 
 The registers behind the data inputs of each level
 are clocked on branches of their own, each a buffer at the centre of up to

@@ -130,3 +130,13 @@ cluster-grt-14,2026-12-28,6869b1e,qev_cluster,global route,0.5,0,10.0,0,,,"30 ho
 cluster-route-14,2026-12-28,6869b1e,qev_cluster,detailed route,55.6,0,-19.7,,0,,"7,998 violations after the first iteration, 0 at the end; hold -33.4 ps at SS and -19.7 ps at FF before the ECO"
 cluster-eco-16,2026-12-28,6869b1e,qev_cluster,ECO and GDS,55.7,0,9.0,,0,3310.9,"first pass: 27 hold buffers, 413 nets routed again (no router stop), setup after routing -94.5 ps at SS on scan_en into the hrdata scan enables; test-mode pass 21 hold buffers, 113 nets; last pass resized the first pass's delay cell hold7346 (HB4xp67) on scan_en to BUFx4_SL, +55.5 ps; 1,404 hold cells (1,326 after the tree); SIGNOFF PASS (29 checks), setup +55.7 ps, hold +9.0 ps, IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 43.3 ps at TT; own checks pass but the SRAM lead in clock-insertion: insertion 499.3 ps from clk and 549.1 ps from tck at SS, skew across the hierarchy 91.0 ps"
 lane-eco-17,2026-12-28,271497f,qev_lane,ECO last pass and GDS (trial),15.5,0,9.9,,0,7730.4,"trial of the SRAM lead trim on a copy of lane-eco-16's final database, four threads: clock_lead_1 BUFx5_L to BUFx2_SL, clock_lead_2 BUFx4_L to BUFx3_SL, clock_lead_3 BUFx3_SL to BUFx5_SL, 32 nets routed again, no violation; leads 19.0 to 28.1 ps at SS and 20.3 to 29.0 ps at FF (17.5 to 36.5 and 18.3 to 37.2 ps before); SIGNOFF PASS (29 checks); not a flow run"
+lane-place-10,2026-12-28,7690008,qev_lane,placement,,,,,,,"release 1.1 from an empty build folder; placement database byte-equal to lane-place-9"
+lane-cts-13,2026-12-28,7690008,qev_lane,clock tree,14.6,0,8.8,,,,"release 1.1; 1,789 hold buffers; log equal to lane-cts-12, database differs from it in 80 bytes (DEF byte-equal); a second run on the same placement wrote a database byte-equal to this one"
+lane-grt-11,2026-12-28,7690008,qev_lane,global route,-0.2,,14.1,0,,,"release 1.1; 1,270 hold buffers"
+lane-route-10,2026-12-28,7690008,qev_lane,detailed route,16.0,0,3.7,,0,,"release 1.1; track assignment 35,333 vertical wires against 35,411 in lane-route-9, from there a different route"
+lane-eco-18,2026-12-28,7690008,qev_lane,ECO and GDS,16.1,0,9.8,,0,7729.9,"release 1.1; first pass 110 hold buffers, 1,711 nets, router stopped at u_colbuf.ram_rdata[869]/SE and went on in a new session with net888: no violation; last pass 19 hold buffers, 234 nets; 3,188 hold buffers; SIGNOFF PASS (28), --release SIGNOFF PASS (29, record 15 of 15); clock edge 46.2 ps at TT; SRAM lead 16.7 to 38.3 ps at SS (pending)"
+cluster-place-13,2026-12-28,7690008,qev_cluster,detailed placement,46.4,,,,,,"release 1.1, on the views of lane-eco-18"
+cluster-cts-16,2026-12-28,7690008,qev_cluster,clock tree,10.3,0,-0.5,,,,"release 1.1; 1,155 hold cells in the flow's constraints, 137 and 3 in the test modes"
+cluster-grt-15,2026-12-28,7690008,qev_cluster,global route,15.0,0,10.1,0,,,"release 1.1; 40 hold cells"
+cluster-route-15,2026-12-28,7690008,qev_cluster,detailed route,53.8,0,-2.0,,0,,"release 1.1"
+cluster-eco-17,2026-12-28,7690008,qev_cluster,ECO and GDS,54.8,0,8.2,,0,3313.9,"release 1.1; first pass 72 hold cells, 867 nets, router stopped at u_collect.pre_data[162]/SI and went on in a new session with _02575_: no violation, +53.7 ps; test-mode pass 17 hold cells, 146 nets; last pass nothing to repair; SIGNOFF PASS (29); IR VDD 1.55% VSS 1.45%, 214.67 mW, clock edge 41.1 ps at TT; flat timing 48 of 48; SRAM lead 11.9 to 22.5 ps at FF (pending)"
