@@ -627,7 +627,12 @@ low flavour of BUFx2 to BUFx5 (the lane of run lane-eco-12: 21.4 to
 resized buffer again, its input net too, which moved one lane lead by
 13 ps (run lane-eco-16), so the ECO's last pass sizes a lead buffer once
 more where the lead left its band, on the parasitics of that rerouting and
-at SS and FF together.
+at SS and FF together. Where no size brings the lead up to the band, the
+last pass moves the buffer's input to a net higher in the same tree, up to
+the region tap's own net, and a second last pass sizes it on the
+extraction of its new wire. A wire-dominated branch loses lead at FF
+against the registers' cell-dominated paths, so a distant SRAM (the top's
+``u_stage`` macros) needs an earlier net and a slower buffer.
 
 Each clock gate of the lane (the operand gate and the six register-file
 entries' gates) has a buffer of its own ahead of its clock pin, fed from the

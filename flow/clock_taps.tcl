@@ -618,12 +618,15 @@ proc sram_leads {sink registers} {
 # earlier, which left that SRAM 36.5 ps ahead at SS against the 29.1 ps that the sizing read.
 # The last pass, on the parasitics of that rerouting, sizes again each lead buffer whose lead
 # at SS or FF lies outside the band, to the master whose worse corner is nearest the band's
-# middle. Returns the report lines and the resized instances.
+# middle. A buffer whose lead stays short at every size may take an earlier input net
+# (earlier_input). Returns the report lines, the changed instances and the nets that a buffer
+# left.
 proc trim_sram_leads {low high} {
     global tap_masters
     set middle [expr {($low + $high) / 2.0}]
     set report {}
     set resized {}
+    set rewired {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![regexp {^clock_lead_\d+$} $name]} continue
@@ -656,6 +659,82 @@ proc trim_sram_leads {low high} {
         }
         lappend report [format "%-16s %-20s -> %-20s  lead %5.1f -> %5.1f ps at SS, %5.1f -> %5.1f ps at FF" $name \
             $old $best $slow_before [lindex $best_leads 0] $fast_before [lindex $best_leads 1]]
+
+        # Lead short at every size: an earlier input net
+        if {min([lindex $best_leads 0], [lindex $best_leads 1]) < $low} {
+            lassign [earlier_input $inst $sink $registers $middle] line old_net
+            if {$old_net ne ""} {
+                lappend report "$name $line"
+                lappend rewired $old_net
+                if {$inst ni $resized} {
+                    lappend resized $inst
+                }
+            }
+        }
     }
-    return [list $report $resized]
+    return [list $report $resized $rewired]
+}
+
+# Earlier input net of a lead buffer whose lead stays short at every size
+# At the top of release 1.1, u_stage.u_ram_lo's buffer hung on a net of 17 sinks whose wire took
+# 24.6 ps at SS and 26.9 ps at FF to its input, and even BUFx12f left the lead at 17.1 and 11.9 ps
+# (run cluster-eco-17). Moved beside that net's driver, the buffer drove the same distance itself
+# and the lead fell to 10.2 and 5.0 ps. The candidates are the nets above the input net, up to and
+# including the region tap's own net, which one more buffer input slows by about a picosecond.
+# The wire to a new net has no extracted parasitics here, so a candidate's lead at each size is
+# predicted as the measured lead at that size on the present net plus the time from the
+# candidate's driver output to the buffer's input, at each corner, as if the new wire took none:
+# counting only the tree cells between the two nets, the trial on run cluster-eco-17's database
+# predicted 22.2 and 22.8 ps for u_ram_lo on its region tap's net at BUFx3 (low threshold) and
+# read 51.6 and 50.2 ps after routing, where this estimate gives 52.6 and 55.7 ps. The buffer
+# takes the net and size whose worse corner is predicted nearest the band's middle, if that beats
+# the best size on the present net, and the next pass sizes it again on the extraction of its new
+# wire. Returns the report line and the net left, or two empty strings.
+proc earlier_input {inst sink registers middle} {
+    global tap_masters
+    set input [[$inst findITerm A] getNet]
+    set old [[$inst getMaster] getName]
+    set leads {}
+    foreach master $tap_masters {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict set leads $master [sram_leads $sink $registers]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    lassign [dict get $leads $old] slow_now fast_now
+    set best_miss [expr {max(abs($slow_now - $middle), abs($fast_now - $middle))}]
+    set best ""
+    set net $input
+    set slow_input [mid_latency [$inst getName]/A slow]
+    set fast_input [mid_latency [$inst getName]/A fast]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set cell [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]] || ![builder_net $net] && ![string match clock_tap_* [$cell getName]]} break
+        set parent [[$cell findITerm A] getNet]
+        if {$parent eq "NULL"} break
+        set above [$parent getFirstOutput]
+        if {$above eq "NULL" || $above eq "" || ![builder_net $parent] && ![string match clock_tap_* [[$above getInst] getName]]} break
+        set output [[$above getInst] getName]/[[$above getMTerm] getName]
+        set slow_gain [expr {$slow_input - [mid_latency $output slow]}]
+        set fast_gain [expr {$fast_input - [mid_latency $output fast]}]
+        dict for {master pair} $leads {
+            lassign $pair slow fast
+            set miss [expr {max(abs($slow + $slow_gain - $middle), abs($fast + $fast_gain - $middle))}]
+            if {$miss < $best_miss - 0.5} {
+                set best_miss $miss
+                set best [list $parent $master [expr {$slow + $slow_gain}] [expr {$fast + $fast_gain}]]
+            }
+        }
+        set net $parent
+    }
+    if {$best eq ""} {
+        return [list "" ""]
+    }
+    lassign $best parent master slow fast
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $parent
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    return [list [format "input %s -> %s, %s: lead predicted %.1f ps at SS, %.1f ps at FF, sized again on the next pass's extraction" \
+                      [$input getName] [$parent getName] $master $slow $fast] $input]
 }

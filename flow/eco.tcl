@@ -37,7 +37,10 @@
 # lane's hold at FF fell from +10.0 to -0.7 ps on a shift hop into dsp_out_data_reg[71]
 # (run lane-eco-11). Before that repair it sizes again each SRAM lead buffer whose lead left its
 # band in the first pass's rerouting (trim_sram_leads in flow/clock_taps.tcl). Where the leads
-# are within their band and setup and hold above those bounds, it changes nothing.
+# are within their band and setup and hold above those bounds, it changes nothing. The stage runs
+# the last pass twice (ECO_STEM 8_eco_check and 8_eco_check2), so that a lead buffer that the
+# first of them moved to an earlier input net is sized on the extraction of its new wire. Each
+# pass reads the router's report of the pass before it (ECO_PREVIOUS).
 
 source flow/settings.tcl
 source flow/clock_taps.tcl
@@ -68,6 +71,7 @@ if {$pass eq "func"} {
 } else {
     error "eco: unknown pass $pass"
 }
+set stem [env_or ECO_STEM $stem]
 # A pass whose detailed routing stopped on a pin without an access point goes on in a new
 # session (ECO_RESUME above 0): it reads the database that the pass saved before routing, with the
 # repair done, and routes it again with the wires of the nets listed in its retry file destroyed.

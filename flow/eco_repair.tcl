@@ -14,7 +14,7 @@ set hold_floor   [env_or ECO_CHECK_HOLD_PS 5]
 # Each violation in the router's report: its box and the nets it names.
 set violations {}
 set violation_nets {}
-set drc_report $level_dir/reports/${from}_drc.rpt
+set drc_report $level_dir/reports/[env_or ECO_PREVIOUS $from]_drc.rpt
 if {![file exists $drc_report]} {
     error "eco: no router report $drc_report"
 }
@@ -50,7 +50,7 @@ global_route -start_incremental
 
 # The last pass: SRAM leads trimmed first, since the repair must see the clock that they give
 if {$pass eq "check"} {
-    lassign [trim_sram_leads {*}[env_or SRAM_LEAD_BAND_PS "20 30"]] trim_report trimmed
+    lassign [trim_sram_leads {*}[env_or SRAM_LEAD_BAND_PS "20 30"]] trim_report trimmed trim_nets
     foreach line $trim_report {
         note "trim $line"
     }
@@ -60,8 +60,10 @@ if {$pass eq "check"} {
     set setup_low [expr {[sta::worst_slack -corner slow -max] < $setup_margin}]
     set hold_low  [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < $hold_floor}]
     if {!$setup_low && !$hold_low && ![llength $trimmed]} {
-        note "SRAM leads within their band, functional setup at SS above the $setup_margin ps margin and hold above $hold_floor ps at SS and FF: nothing to repair"
+        note "no SRAM lead buffer to change, functional setup at SS above the $setup_margin ps margin and hold above $hold_floor ps at SS and FF: nothing to repair"
         close $report
+        # The routing stays as the pass before left it, and so do its violations.
+        file copy -force $drc_report $level_dir/reports/${stem}_drc.rpt
         exit
     }
 }
@@ -238,9 +240,13 @@ foreach box $changed_boxes {
         }
     }
 }
-# Nets whose sinks a split branch moved to a new buffer
+# Nets whose sinks a split branch moved to a new buffer, and nets that a lead buffer left
 if {$pass eq "func"} {
     foreach net $split_nets {
+        dict set touched [$net getName] $net
+    }
+} elseif {$pass eq "check"} {
+    foreach net $trim_nets {
         dict set touched [$net getName] $net
     }
 }

@@ -27,19 +27,21 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/8_global_route.odb flow/route_detail.tcl $$(c
 # cells around the router's last violations spread and their nets routed again; where the level
 # names test-mode constraints, a second pass repairs hold in those modes; a last pass, at every
 # level, repairs functional setup and hold where the passes before it left them short once their
-# nets were routed again
+# nets were routed again, and runs a second time to size the SRAM lead buffers that it gave an
+# earlier input net
 # A pass whose detailed routing stops on a pin without an access point ends with status 3 and goes
 # on in a new session from its database saved before routing (flow/eco.tcl, ECO_RESUME), at most
 # four times; each session has a log of its own (8_eco.log, 8_eco_resume1.log, ...).
 eco_pass = status=3; for resume in 0 1 2 3 4; do \
-	    $(call openroad_env,$*) ECO_PASS=$(1) ECO_RESUME=$$resume openroad -no_init -no_splash -exit \
+	    $(call openroad_env,$*) ECO_PASS=$(1) ECO_STEM=$(2) ECO_PREVIOUS=$(3) ECO_RESUME=$$resume openroad -no_init -no_splash -exit \
 	        -threads $(THREADS) flow/eco.tcl > $(@D)/logs/$(2)$$(test $$resume = 0 || echo _resume$$resume).log 2>&1; \
 	    status=$$?; test $$status = 3 || break; done; test $$status = 0
 
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl flow/eco_repair.tcl flow/clock_taps.tcl $$(call constraints_of,$$*) $(stage_common)
-	$(call eco_pass,func,8_eco)
-	$(if $(strip $(TEST_HOLD_SDCS_$*)),$(call eco_pass,test,8_eco_test))
-	$(call eco_pass,check,8_eco_check)
+	$(call eco_pass,func,8_eco,8_route)
+	$(if $(strip $(TEST_HOLD_SDCS_$*)),$(call eco_pass,test,8_eco_test,8_eco))
+	$(call eco_pass,check,8_eco_check,$(if $(strip $(TEST_HOLD_SDCS_$*)),8_eco_test,8_eco))
+	$(call eco_pass,check,8_eco_check2,8_eco_check)
 
 # 9 Filler and final database
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_eco.odb flow/finish.tcl $(stage_common)
