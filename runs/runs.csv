@@ -140,3 +140,7 @@ cluster-cts-16,2026-12-28,7690008,qev_cluster,clock tree,10.3,0,-0.5,,,,"release
 cluster-grt-15,2026-12-28,7690008,qev_cluster,global route,15.0,0,10.1,0,,,"release 1.1; 40 hold cells"
 cluster-route-15,2026-12-28,7690008,qev_cluster,detailed route,53.8,0,-2.0,,0,,"release 1.1"
 cluster-eco-17,2026-12-28,7690008,qev_cluster,ECO and GDS,54.8,0,8.2,,0,3313.9,"release 1.1; first pass 72 hold cells, 867 nets, router stopped at u_collect.pre_data[162]/SI and went on in a new session with _02575_: no violation, +53.7 ps; test-mode pass 17 hold cells, 146 nets; last pass nothing to repair; SIGNOFF PASS (29); IR VDD 1.55% VSS 1.45%, 214.67 mW, clock edge 41.1 ps at TT; flat timing 48 of 48; SRAM lead 11.9 to 22.5 ps at FF (pending)"
+cluster-eco-19,2026-12-29,22b50dc,qev_cluster,ECO last pass twice (trial),53.7,0,7.4,,0,,"uncommitted variant of the last pass on a copy of cluster-eco-17's final database, eight threads: u_stage lead buffers moved beside their input nets' drivers; leads u_ram_lo 17.1/11.9 to 10.2/5.0 ps, u_ram_hi 20.2/13.8 to 19.1/12.2 ps (SS/FF); not kept; not a flow run"
+cluster-eco-20,2026-12-29,22b50dc,qev_cluster,ECO last pass twice (trial),53.3,0,9.6,,0,,"uncommitted variant of a69a40f (earlier input net predicted by the tree cells' delay alone) on a copy of cluster-eco-17's final database, eight threads: u_ram_lo predicted 22.2/22.8 ps, read 51.6/50.2 ps, u_ram_hi predicted 27.7/18.9, read 38.9/29.1; second pass sized them for 29.5/40.3 and 24.7/24.0 ps, not read after routing; not a flow run"
+cluster-eco-21,2026-12-29,a69a40f,qev_cluster,ECO last pass twice (trial),51.3,0,9.6,,0,,"trial of the earlier input net on a copy of cluster-eco-17's final database, eight threads: u_ram_lo to clknet_0_clock_tap_west_south_out, 24.4/32.9 ps after the second pass (17.1/11.9), u_ram_hi to clock_tap_west_north_out, 23.3/23.6 ps (20.2/13.8), ECO's reading; signoff not run; not a flow run"
+lane-eco-20,2026-12-29,a69a40f,qev_lane,ECO second last pass (trial),15.8,0,9.7,,0,,"second last pass on a copy of lane-eco-19's database, four threads: leads 20.6 to 29.4 ps at SS and 20.2 to 30.8 ps at FF, none short, nothing changed; not a flow run"
