@@ -59,8 +59,18 @@ if {$pass eq "check"} {
     }
     set setup_low [expr {[sta::worst_slack -corner slow -max] < $setup_margin}]
     set hold_low  [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < $hold_floor}]
-    if {!$setup_low && !$hold_low && ![llength $trimmed]} {
-        note "no SRAM lead buffer to change, functional setup at SS above the $setup_margin ps margin and hold above $hold_floor ps at SS and FF: nothing to repair"
+    # Slew and capacitance over their limits on the extracted parasitics. The first pass repairs
+    # them before its rerouting, and that rerouting can make new ones: in the top's release run
+    # at commit 22b50dc, a net rerouted in the first pass (net3609, 180 um, 45 fF of wire) reached
+    # 338 ps at two far sinks against the 320 ps limit, and no later pass repaired it.
+    set slew_over [sta::max_slew_violation_count]
+    set cap_over  [sta::max_capacitance_violation_count]
+    set design_low [expr {$slew_over + $cap_over > 0}]
+    if {$design_low} {
+        note "slew over its limit at $slew_over pins, capacitance at $cap_over: repaired again"
+    }
+    if {!$setup_low && !$hold_low && !$design_low && ![llength $trimmed]} {
+        note "no SRAM lead buffer to change, no slew or capacitance over its limit, functional setup at SS above the $setup_margin ps margin and hold above $hold_floor ps at SS and FF: nothing to repair"
         close $report
         # The routing stays as the pass before left it, and so do its violations.
         file copy -force $drc_report $level_dir/reports/${stem}_drc.rpt
@@ -114,6 +124,13 @@ if {$pass eq "func"} {
         note [slack_line "[file rootname [file tail $sdc]] repaired:"]
     }
 } else {
+    if {$design_low} {
+        repair_design -slew_margin 10 -cap_margin 10
+        note "slew over its limit at [sta::max_slew_violation_count] pins, capacitance at [sta::max_capacitance_violation_count] after the repair (extracted parasitics where the net kept its wires)"
+        # The buffers change the paths through those nets: setup and hold are judged again.
+        set setup_low [expr {[sta::worst_slack -corner slow -max] < $setup_margin}]
+        set hold_low  [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < $hold_floor}]
+    }
     if {$setup_low} {
         repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
     }
