@@ -8,7 +8,8 @@ This record covers the cause of the top's short SRAM clock leads in
 release 1.1 (``u_stage.u_ram_lo`` and ``u_stage.u_ram_hi``, DR-14), a fix
 of the ECO's last pass (commit a69a40f) and its trials on copies of the
 final databases of runs cluster-eco-17 and lane-eco-19. It is not a
-release: release 1.2 was built from commit 22b50dc, before this change.
+release: a release attempt was built from commit 22b50dc, before this
+change, and its top failed sign-off (``runs/2026-12-29-release-attempt.rst``).
 
 1. Cause
 ========
@@ -78,7 +79,7 @@ at SS and hold stayed at +9.6 ps at FF on the ECO's extraction, with no
 router violation after either pass. ``signoff`` and the flat checks were not
 run on this trial.
 
-On a copy of release 1.2's lane (run lane-eco-19, four threads, run
+On a copy of that attempt's lane (run lane-eco-19, four threads, run
 lane-eco-20), the second last pass found every lead at its best size and no
 short lead (20.6 to 29.4 ps at SS, 20.2 to 30.8 ps at FF on the ECO's
 extraction) and changed nothing.

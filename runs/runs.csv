@@ -144,3 +144,14 @@ cluster-eco-19,2026-12-29,22b50dc,qev_cluster,ECO last pass twice (trial),53.7,0
 cluster-eco-20,2026-12-29,22b50dc,qev_cluster,ECO last pass twice (trial),53.3,0,9.6,,0,,"uncommitted variant of a69a40f (earlier input net predicted by the tree cells' delay alone) on a copy of cluster-eco-17's final database, eight threads: u_ram_lo predicted 22.2/22.8 ps, read 51.6/50.2 ps, u_ram_hi predicted 27.7/18.9, read 38.9/29.1; second pass sized them for 29.5/40.3 and 24.7/24.0 ps, not read after routing; not a flow run"
 cluster-eco-21,2026-12-29,a69a40f,qev_cluster,ECO last pass twice (trial),51.3,0,9.6,,0,,"trial of the earlier input net on a copy of cluster-eco-17's final database, eight threads: u_ram_lo to clknet_0_clock_tap_west_south_out, 24.4/32.9 ps after the second pass (17.1/11.9), u_ram_hi to clock_tap_west_north_out, 23.3/23.6 ps (20.2/13.8), ECO's reading; signoff not run; not a flow run"
 lane-eco-20,2026-12-29,a69a40f,qev_lane,ECO second last pass (trial),15.8,0,9.7,,0,,"second last pass on a copy of lane-eco-19's database, four threads: leads 20.6 to 29.4 ps at SS and 20.2 to 30.8 ps at FF, none short, nothing changed; not a flow run"
+lane-place-11,2026-12-29,22b50dc,qev_lane,placement,,,,,,,"release attempt from an empty build folder; placement database byte-equal to lane-place-10"
+lane-cts-14,2026-12-29,22b50dc,qev_lane,clock tree,14.6,0,8.8,,,,"release attempt; 1,789 hold buffers; database byte-equal to lane-cts-13"
+lane-grt-12,2026-12-29,22b50dc,qev_lane,global route,-0.2,,14.1,0,,,"release attempt; 1,270 hold buffers"
+lane-route-11,2026-12-29,22b50dc,qev_lane,detailed route,16.0,0,3.7,,0,,"release attempt; database byte-equal to lane-route-10"
+lane-eco-19,2026-12-29,22b50dc,qev_lane,ECO and GDS,15.4,0,9.7,,0,7729.8,"release attempt; first pass 110 hold buffers, router stopped at u_colbuf.ram_rdata[869]/SE and went on in a new session: no violation; last pass 18 hold buffers; 3,187 hold buffers; SIGNOFF PASS (28), --release SIGNOFF PASS (29, record 15 of 15); SRAM lead 20.6 to 29.4 ps at SS, 20.2 to 30.8 ps at FF, flat (pending)"
+cluster-place-14,2026-12-29,22b50dc,qev_cluster,detailed placement,,,,,,,"release attempt, on the views of lane-eco-19"
+cluster-cts-17,2026-12-29,22b50dc,qev_cluster,clock tree,4.9,0,2.3,,,,"release attempt; 1,219 hold cells in the flow's constraints, 154 in the test modes"
+cluster-grt-16,2026-12-29,22b50dc,qev_cluster,global route,4.8,0,10.1,0,,,"release attempt; 36 hold cells"
+cluster-route-16,2026-12-29,22b50dc,qev_cluster,detailed route,48.3,0,-8.6,,0,,"release attempt"
+cluster-eco-18,2026-12-29,22b50dc,qev_cluster,ECO and GDS,54.5,0,10.0,,0,3322.1,"release attempt; first pass 56 hold cells, slew repair 7 nets; test-mode pass 25 hold cells; last pass nothing to repair; SIGNOFF FAIL (28 passed): electrical, slew 338.3 ps against 320 ps at _26169_/B and _26172_/B (net3609, rerouted in the first pass); 214.62 mW; flat timing +53.2 ps SS, +9.7 ps FF; SRAM lead 16.1 to 28.1 ps at SS, 10.5 to 25.1 ps at FF, flat (pending); runs/2026-12-29-release-attempt.rst"
+cluster-eco-22,2026-12-29,7ef36a1,qev_cluster,ECO last pass twice and GDS (trial),54.4,0,8.0,,0,3321.9,"last pass of 7ef36a1 run twice on a copy of cluster-eco-18's final database, ten threads: slew over its limit at 2 pins, repair_design 4 nets and 1 buffer, 0 after; u_stage lead buffers on earlier input nets; SIGNOFF PASS (30, record 16 of 16), electrical 25 of 25, IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 46.0 ps at TT; top SRAM leads 24.0 to 28.1 ps at SS, 22.0 to 26.0 ps at FF, flat; not a flow run"

@@ -69,11 +69,28 @@ trunk net again, which moved `u_colbuf.u_ram1`'s lead by 13 ps. Tried on a
 copy of a final lane (run lane-eco-17), it brings the lanes' leads to 19.0
 to 28.1 ps at SS and 20.3 to 29.0 ps at FF, and that lane signs off (29
 checks). It leaves the top's `u_stage` leads, whose branches already hang
-on the first net of their clock tap's tree. Neither level has been built
-with it, so release 1.1 does not hold it.
+on the first net of their clock tap's tree.
+
+A release attempt of commit 22b50dc (release 1.1 with that trim) from an
+empty build folder (`runs/2026-12-29-release-attempt.rst`) signed off the
+lane (run lane-eco-19: SIGNOFF PASS, 28 checks, and `--release` SIGNOFF
+PASS, 29; setup +15.4 ps, hold +9.7 ps; SRAM leads 20.6 to 29.4 ps at SS
+and 20.2 to 30.8 ps at FF) but not the top (run cluster-eco-18: SIGNOFF
+FAIL, 28 passed, `electrical` failed on two pins at 338 ps against the
+320 ps slew limit, on a net that the ECO's first pass routed again after
+its own slew repair, and that no later pass repaired). Two changes since:
+commit a69a40f gives an SRAM lead buffer whose lead stays short at every
+size an earlier input net in its tree (`runs/2026-12-29-lead-rewire.rst`),
+and commit 7ef36a1 repairs slew and capacitance again in the ECO's last
+pass. Tried together on a copy of the attempt's top (run cluster-eco-22,
+not a release), the top signs off (SIGNOFF PASS, 30 checks; setup +54.4 ps,
+hold +8.0 ps, IR VDD 1.55% and VSS 1.45%) and its four SRAM leads read 24.0
+to 28.1 ps at SS and 22.0 to 26.0 ps at FF, in the band. No release holds
+these changes yet, so release 1.1 stays the signed-off state.
 
 Open, each listed in `signoff/pending` with its figure: the SRAM clock lead
-(DR-14), after four attempts; and the top's hold cells, 1,424 in release
+(DR-14), after five attempts, now 0.8 ps over the band at FF on one lane
+SRAM (`u_colbuf.u_ram1`, run lane-eco-19); and the top's hold cells, 1,424 in release
 1.1, against the few hundred aimed at, mostly into the SRAMs' `wd_in`, whose
 50 ps hold the 20 to 30 ps lead does not cover, and on input ports, whose
 0 ps minimum delay is read against a reference register with no
@@ -114,7 +131,7 @@ commit abc1797, and `runs/runs.csv` gives the commit of each run.
 | Clock insertion from the cluster pin | at most 595 ps | 506.7 ps from clk at SS, 373.6 ps at FF, 546.3 ps from tck in the scan modes at SS (run cluster-eco-17); 524.8, 389.2 and 572.2 ps (run cluster-eco-13) | `make clock-insertion` |
 | Skew across the hierarchy | 100 ps | 93.3 ps at SS, 87.5 ps at FF (run cluster-eco-17); 98.7 and 94.5 ps (run cluster-eco-13) | `make clock-insertion` |
 | Skew within a lane | 80 ps | 67.5 ps at SS, 64.0 ps at FF, flat, in each lane and mode (run cluster-eco-17); 82.6 ps at SS in release 1.0 (run cluster-eco-13) | `make clock-insertion` |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 16.7 to 38.3 ps at SS and 17.2 to 39.2 ps at FF, top 17.1 to 21.8 ps and 11.9 to 22.5 ps (run cluster-eco-17); lanes 19.0 to 28.1 ps at SS and 20.3 to 29.0 ps at FF in the trial of the lead trim (run lane-eco-17, not a release); flat (open, DR-14) | `make clock-insertion` |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 16.7 to 38.3 ps at SS and 17.2 to 39.2 ps at FF, top 17.1 to 21.8 ps and 11.9 to 22.5 ps (run cluster-eco-17); lanes 20.6 to 29.4 ps at SS and 20.2 to 30.8 ps at FF in the release attempt at 22b50dc (run lane-eco-19); top 24.0 to 28.1 ps at SS and 22.0 to 26.0 ps at FF in the trial of the earlier input net (run cluster-eco-22, not a release); flat (open, DR-14) | `make clock-insertion` |
 | MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-13 and cluster-eco-17) | `make exit-mbist exit-mbist-fault` |
 
 ## RTL freeze
