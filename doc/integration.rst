@@ -117,9 +117,9 @@ Clock      Modes                 Mean arrival          Latest insertion
            scan_capture
 =========  ====================  ====================  ====================
 
-The specification limits the insertion to 595 ps. Skew is 93.3 ps across
-the hierarchy and 67.5 ps within each lane at SS, against 100 ps and 80 ps
-(run cluster-eco-17). In the
+The specification limits the insertion to 595 ps. Skew is 82.2 ps across
+the hierarchy and 67.6 ps within each lane at SS, against 100 ps and 80 ps
+(run cluster-eco-23). In the
 scan modes ``tck`` drives the core and fabric trees through the clock
 multiplexers at the entry, so ``clk`` and ``hclk`` may stop while the chains
 shift.
@@ -227,8 +227,8 @@ typical-only abstracts. The figures are therefore estimates.
 ==============================  ==========  ===============  =================  ==============
 Level                           Power       Current a rail   At 1.25 x power    Run
 ==============================  ==========  ===============  =================  ==============
-``qev_cluster``, lanes within   214.7 mW    307 mA           383 mA             cluster-eco-17
-``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-18
+``qev_cluster``, lanes within   214.6 mW    307 mA           383 mA             cluster-eco-23
+``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-21
 ==============================  ==========  ===============  =================  ==============
 
 Spread over 48 bumps, the cluster draws about 6.4 mA a bump on average at
@@ -245,8 +245,8 @@ as the table below shows.
 ======================  ==============  ============================  ==============
 Level                   Share           Measured at workload power    Run
 ======================  ==============  ============================  ==============
-``qev_lane``            0.6%            0.55%, from its M6 pins       lane-eco-18
-``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-17
+``qev_lane``            0.6%            0.55%, from its M6 pins       lane-eco-21
+``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-23
 Sum                     2.4%            2.10% (worst rail of each)    both
 ======================  ==============  ============================  ==============
 
@@ -271,9 +271,9 @@ chain lengths include the four lane chains.
 =========  ==================  ===================  ====================  ==============
 Level      Chain k from        to                   Length (flops)        Run
 =========  ==================  ===================  ====================  ==============
-Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-17
-Top        segment k alone                          557 or 558            cluster-eco-17
-Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-18
+Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-23
+Top        segment k alone                          557 or 558            cluster-eco-23
+Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-21
 =========  ==================  ===================  ====================  ==============
 
 Each top chain crosses five boundaries (into the first lane, between the
@@ -309,8 +309,8 @@ Scan test runs on ``tck`` with the steps below.
 
 Outside the scan modes ``scan_in`` must be held low. ``scan_out`` stays low
 while SCAN_MODE is 0. The scan shift simulation of all eight chains on the
-final netlists of both levels passed on runs lane-eco-18 and cluster-eco-17
-of release 1.1 (``make scan-shift-qev_lane scan-shift-qev_cluster``,
+final netlists of both levels passed on runs lane-eco-21 and cluster-eco-23
+of release 1.2 (``make scan-shift-qev_lane scan-shift-qev_cluster``,
 8,648 and 37,520 bits).
 
 7. Test Sequences and Hand-off Files
@@ -438,21 +438,19 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-Both levels of release 1.1 end in SIGNOFF PASS: the lane of run
-lane-eco-18 and the top of run cluster-eco-17, each also in its ``signoff
-run --release`` (``runs/2026-12-28-release.rst``). Their MBIST,
+Both levels of release 1.2 end in SIGNOFF PASS: the lane of run
+lane-eco-21 and the top of run cluster-eco-23, each also in its ``signoff
+run --release`` (``runs/2026-12-29-release-1.2.rst``). Their MBIST,
 planted-fault and TAP exit runs and the scan shift of all chains pass on the
 final netlists, and flat timing passes in every mode at SS and FF. The
 items below remain open.
 
-* The SRAM clock lead over the wrapper registers reads 16.7 to 38.3 ps in
-  the lanes and 17.1 to 21.8 ps at the top at SS, 17.2 to 39.2 ps and 11.9
-  to 22.5 ps at FF, flat (run cluster-eco-17), against 20 to 30 ps. Hold at
-  the SRAM inputs passes at FF in every mode. A trim of the lead buffers in
-  the ECO's last pass, tried on a copy of a lane after the release (run
-  lane-eco-17), reads 19.0 to 28.1 ps at SS in the lanes; it is not in this
-  hand-off.
-* The top of the hand-off holds 1,424 hold cells (run cluster-eco-17),
+* The SRAM clock lead over the wrapper registers reads 20.6 to 29.4 ps in
+  the lanes and 23.9 to 28.1 ps at the top at SS, 20.2 to 30.8 ps and 22.0
+  to 26.0 ps at FF, flat (run cluster-eco-23), against 20 to 30 ps: each
+  lane's ``u_colbuf.u_ram1`` is 0.8 ps over at FF. Hold at the SRAM inputs
+  passes at FF in every mode.
+* The top of the hand-off holds 1,491 hold cells (run cluster-eco-23),
   above the few hundred aimed at, mostly on the SRAMs' ``wd_in`` and on the
   input ports (``signoff/pending``).
 * The SRAM timing and power rest on the kit's typical-only abstracts, so

@@ -92,3 +92,6 @@ net and size of its tree brings both corners in. A lead over the band costs
 only setup on the SRAM's read path, which has over 700 ps to spare. The
 change needs both levels built again from an empty folder before its
 figures can stand in a release; the lane's stages would not change.
+Release 1.2 (commit 7ef36a1, ``runs/2026-12-29-release-1.2.rst``) holds
+the change: there the top's four leads read 23.9 to 28.1 ps at SS and 22.0
+to 26.0 ps at FF, flat.

@@ -144,9 +144,9 @@ commit 22b50dc, and the last passes at commit 7ef36a1.
 5. Open
 =======
 
-- Both levels need a release of commit 7ef36a1 from an empty build folder
-  before these figures stand; until a release holds the change, release 1.1
-  (commit 7690008) is the signed-off state.
+- These are a trial's figures. Release 1.2, both levels built from an
+  empty folder at commit 7ef36a1, holds the change
+  (``runs/2026-12-29-release-1.2.rst``).
 - The lanes' ``u_colbuf.u_ram1`` lead reads 30.8 ps at FF, 0.8 ps over the
   band, and the trim finds no master of its buffer for both corners
   (20.8 ps at SS, 31.1 ps at FF with BUFx2_SL). It stays in

@@ -155,3 +155,13 @@ cluster-grt-16,2026-12-29,22b50dc,qev_cluster,global route,4.8,0,10.1,0,,,"relea
 cluster-route-16,2026-12-29,22b50dc,qev_cluster,detailed route,48.3,0,-8.6,,0,,"release attempt"
 cluster-eco-18,2026-12-29,22b50dc,qev_cluster,ECO and GDS,54.5,0,10.0,,0,3322.1,"release attempt; first pass 56 hold cells, slew repair 7 nets; test-mode pass 25 hold cells; last pass nothing to repair; SIGNOFF FAIL (28 passed): electrical, slew 338.3 ps against 320 ps at _26169_/B and _26172_/B (net3609, rerouted in the first pass); 214.62 mW; flat timing +53.2 ps SS, +9.7 ps FF; SRAM lead 16.1 to 28.1 ps at SS, 10.5 to 25.1 ps at FF, flat (pending); runs/2026-12-29-release-attempt.rst"
 cluster-eco-22,2026-12-29,7ef36a1,qev_cluster,ECO last pass twice and GDS (trial),54.4,0,8.0,,0,3321.9,"last pass of 7ef36a1 run twice on a copy of cluster-eco-18's final database, ten threads: slew over its limit at 2 pins, repair_design 4 nets and 1 buffer, 0 after; u_stage lead buffers on earlier input nets; SIGNOFF PASS (30, record 16 of 16), electrical 25 of 25, IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 46.0 ps at TT; top SRAM leads 24.0 to 28.1 ps at SS, 22.0 to 26.0 ps at FF, flat; not a flow run"
+lane-place-12,2026-12-29,7ef36a1,qev_lane,placement,,,,,,,"release 1.2 from an empty build folder; placement database byte-equal to lane-place-11"
+lane-cts-15,2026-12-29,7ef36a1,qev_lane,clock tree,14.6,0,8.8,,,,"release 1.2; 1,789 hold buffers; database byte-equal to lane-cts-14"
+lane-grt-13,2026-12-29,7ef36a1,qev_lane,global route,-0.2,,14.1,0,,,"release 1.2; 1,270 hold buffers"
+lane-route-12,2026-12-29,7ef36a1,qev_lane,detailed route,16.0,0,3.7,,0,,"release 1.2; database byte-equal to lane-route-11"
+lane-eco-21,2026-12-29,7ef36a1,qev_lane,ECO and GDS,15.4,0,9.7,,0,7729.8,"release 1.2; ECO database byte-equal to lane-eco-19 (router stop at u_colbuf.ram_rdata[869]/SE, new session, no violation; second last pass nothing to repair); 3,187 hold buffers; SIGNOFF PASS (28), --release SIGNOFF PASS (29, record 15 of 15); IR VSS 0.55% VDD 0.41%, clock edge 46.2 ps at TT; SRAM lead 20.6 to 29.4 ps at SS, 20.2 to 30.8 ps at FF, flat (pending)"
+cluster-place-15,2026-12-29,7ef36a1,qev_cluster,detailed placement,,,,,,,"release 1.2, on the views of lane-eco-21; placement database byte-equal to cluster-place-14"
+cluster-cts-18,2026-12-29,7ef36a1,qev_cluster,clock tree,4.9,0,2.3,,,,"release 1.2; 1,219 hold cells in the flow's constraints, 154 in the test modes; log and report equal to cluster-cts-17, database differs in 291,705 bytes of the same length"
+cluster-grt-17,2026-12-29,7ef36a1,qev_cluster,global route,4.8,0,10.1,0,,,"release 1.2; 36 hold cells; report equal to cluster-grt-16"
+cluster-route-17,2026-12-29,7ef36a1,qev_cluster,detailed route,44.2,0,-9.1,,0,,"release 1.2"
+cluster-eco-23,2026-12-29,7ef36a1,qev_cluster,ECO and GDS,39.9,0,8.2,,0,3322.1,"release 1.2; first pass 57 hold cells, +54.3 ps before its rerouting and +38.5 ps after; test-mode pass 25 hold cells; last pass: slew over its limit at 2 pins repaired (4 nets, 1 buffer), u_stage lead buffers on earlier input nets; 1,491 hold cells; SIGNOFF PASS (29), --release SIGNOFF PASS (30, record 16 of 16); IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 45.9 ps at TT; flat timing 48 of 48, +39.9 ps SS, +9.7 ps FF; SRAM lead 23.9 to 28.1 ps at SS, 22.0 to 26.0 ps at FF, flat"

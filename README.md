@@ -14,7 +14,7 @@ cluster has 20 SRAM macros.
 ![Final lane](runs/img/qev_lane_final.png)
 
 The picture is rendered from the GDS of the final lane (`qev_lane`, run
-lane-eco-18, release 1.1, commit 7690008) with KLayout, M1 to M6
+lane-eco-21, release 1.2, commit 7ef36a1) with KLayout, M1 to M6
 drawn: the four column-buffer macros upright in the corners (the kit's
 64x256 SRAM has no layout, so they are drawn as outlines from its LEF), the
 M5 and M6 power straps over the whole block, the dispatch and result pins on
@@ -23,7 +23,7 @@ the west and east edges and the clock pin at the middle of the south edge.
 ![Top](runs/img/qev_cluster_final.png)
 
 The second picture is rendered the same way from the GDS of the top
-(`qev_cluster`, run cluster-eco-17, release 1.1, commit 7690008), M1
+(`qev_cluster`, run cluster-eco-23, release 1.2, commit 7ef36a1), M1
 to M9 drawn: the four lanes in a 2 x 2 array, the staging and constant SRAMs
 in the west strip, the result SRAM in the east strip, the AHB-Lite slave,
 MBIST, TAP and clock entry in the south strip, and the M8 and M9 supply
@@ -31,108 +31,96 @@ straps over the whole die.
 
 ## Status
 
-Release 1.1 is built from commit 7690008 (`runs/2026-12-28-release.rst`):
+Release 1.2 is built from commit 7ef36a1 (`runs/2026-12-29-release-1.2.rst`):
 a fresh clone with an empty build folder ran `make -j2 -k signoff` to its
 end, and then `signoff run --release` on each level with its own output
-folder. Every stage of both levels ran at that commit (runs lane-place-10 to
-lane-eco-18 and cluster-place-13 to cluster-eco-17). The hand-off views were
+folder. Every stage of both levels ran at that commit (runs lane-place-12 to
+lane-eco-21 and cluster-place-15 to cluster-eco-23). The hand-off views were
 written from this run by `make handoff`.
 
-The lane is **signed off** (run lane-eco-18): its `signoff run` ends in
+The lane is **signed off** (run lane-eco-21): its `signoff run` ends in
 SIGNOFF PASS, 28 checks passed, and `signoff run --release` in SIGNOFF PASS,
-29 checks passed with `record` (15 of 15); setup +16.1 ps at SS, hold
-+9.8 ps at FF, every mode.
+29 checks passed with `record` (15 of 15); setup +15.4 ps at SS, hold
++9.7 ps at FF, every mode.
 
-The top is **signed off** (run cluster-eco-17): its `signoff run` ends in
-SIGNOFF PASS, 29 checks passed, among them `slack` in every mode and corner
-(setup +54.8 ps, hold +8.2 ps), `clocks`, `electrical`, `ir` (VDD 1.55%,
+The top is **signed off** (run cluster-eco-23): its `signoff run` ends in
+SIGNOFF PASS, 29 checks passed, and `signoff run --release` in SIGNOFF PASS, 30 checks
+passed with `record` (16 of 16), among them `slack` in every mode and corner
+(setup +39.9 ps, hold +8.2 ps), `clocks`, `electrical`, `ir` (VDD 1.55%,
 VSS 1.45%), `drc`, `lvs`, `levels`, `equiv`, `gatesim`, `bench` and
-`mutants`; `signoff run --release` ends in SIGNOFF PASS, 30 checks passed
-with `record` (16 of 16).
+`mutants`.
 
 The own checks of the final layouts pass but one: the scan-input proof, the
 chain checks and the scan shift of every chain (8,648 bits in the lane,
 37,520 at the top), flat timing in every mode at SS and FF (48 of 48 items,
-setup +43.4 ps at SS, hold +9.6 ps at FF), the layout figures (lane
-utilization 52.4%, SLVT 4.1% of the lane's cells and 4.0% of the top's),
+setup +39.9 ps at SS, hold +9.7 ps at FF), the layout figures (lane
+utilization 52.4%, SLVT 4.1% of the lane's cells and 4.2% of the top's),
 the MBIST exit run (all 20 macros, done 5,273 cycles after the start, none
 failing), the 20 planted faults and the TAP sequences; insertion from `clk`
-506.7 ps at SS (at most 595 ps), skew across the hierarchy 93.3 ps and
-within a lane 67.5 ps at SS. `make clock-insertion` fails on the SRAM clock
-lead (DR-14, in `signoff/pending`): 16.7 to 38.3 ps in the lanes and 17.1 to
-21.8 ps at the top at SS, 11.9 ps at the top at FF, against 20 to 30 ps.
+498.3 ps at SS (at most 595 ps), skew across the hierarchy 82.2 ps and
+within a lane 67.6 ps at SS. `make clock-insertion` fails on one SRAM clock
+lead (DR-14, in `signoff/pending`): the top's four SRAMs lead their
+wrappers' registers by 23.9 to 28.1 ps at SS and 22.0 to 26.0 ps at FF, in
+the 20 to 30 ps band, and the lanes' by 20.6 to 29.4 ps at SS and 20.2 to
+30.8 ps at FF, `u_colbuf.u_ram1` 0.8 ps over at FF.
 
-After the release, commit 271497f sizes each SRAM lead buffer once more in
-the ECO's last pass, on the parasitics of the first pass's rerouting
-(`runs/2026-12-28-lead-trim.rst`): the first pass routes the buffer's input
-trunk net again, which moved `u_colbuf.u_ram1`'s lead by 13 ps. Tried on a
-copy of a final lane (run lane-eco-17), it brings the lanes' leads to 19.0
-to 28.1 ps at SS and 20.3 to 29.0 ps at FF, and that lane signs off (29
-checks). It leaves the top's `u_stage` leads, whose branches already hang
-on the first net of their clock tap's tree.
-
-A release attempt of commit 22b50dc (release 1.1 with that trim) from an
-empty build folder (`runs/2026-12-29-release-attempt.rst`) signed off the
-lane (run lane-eco-19: SIGNOFF PASS, 28 checks, and `--release` SIGNOFF
-PASS, 29; setup +15.4 ps, hold +9.7 ps; SRAM leads 20.6 to 29.4 ps at SS
-and 20.2 to 30.8 ps at FF) but not the top (run cluster-eco-18: SIGNOFF
-FAIL, 28 passed, `electrical` failed on two pins at 338 ps against the
-320 ps slew limit, on a net that the ECO's first pass routed again after
-its own slew repair, and that no later pass repaired). Two changes since:
-commit a69a40f gives an SRAM lead buffer whose lead stays short at every
-size an earlier input net in its tree (`runs/2026-12-29-lead-rewire.rst`),
-and commit 7ef36a1 repairs slew and capacitance again in the ECO's last
-pass. Tried together on a copy of the attempt's top (run cluster-eco-22,
-not a release), the top signs off (SIGNOFF PASS, 30 checks; setup +54.4 ps,
-hold +8.0 ps, IR VDD 1.55% and VSS 1.45%) and its four SRAM leads read 24.0
-to 28.1 ps at SS and 22.0 to 26.0 ps at FF, in the band. No release holds
-these changes yet, so release 1.1 stays the signed-off state.
+Since release 1.1 (commit 7690008, runs lane-eco-18 and cluster-eco-17,
+`runs/2026-12-28-release.rst`), three changes to the ECO stage: the last
+pass sizes each SRAM lead buffer again on the first pass's rerouting
+(commit 271497f, `runs/2026-12-28-lead-trim.rst`); a lead buffer whose lead
+stays short at every size takes an earlier input net in its tree (commit
+a69a40f, `runs/2026-12-29-lead-rewire.rst`); and the last pass repairs slew
+and capacitance again (commit 7ef36a1). The last change follows a release
+attempt of commit 22b50dc (`runs/2026-12-29-release-attempt.rst`), whose
+top failed `electrical` on two pins at 338 ps against the 320 ps slew limit,
+on a net that the first pass routed again after its own slew repair. In
+release 1.2 the same net read 340.3 ps after the first pass and was
+repaired in the last.
 
 Open, each listed in `signoff/pending` with its figure: the SRAM clock lead
 (DR-14), after five attempts, now 0.8 ps over the band at FF on one lane
-SRAM (`u_colbuf.u_ram1`, run lane-eco-19); and the top's hold cells, 1,424 in release
-1.1, against the few hundred aimed at, mostly into the SRAMs' `wd_in`, whose
-50 ps hold the 20 to 30 ps lead does not cover, and on input ports, whose
-0 ps minimum delay is read against a reference register with no
-common-path credit. The lane's tree stage can write databases that differ
-in 80 bytes from the same inputs (DEF equal), after which detailed routing
-takes another course; a repeat at the same thread count was byte-equal, and
-the source was not found.
+SRAM; and the top's hold cells, 1,491 in release 1.2, against the few
+hundred aimed at, mostly into the SRAMs' `wd_in`, whose 50 ps hold the 20
+to 30 ps lead does not cover, and on input ports, whose 0 ps minimum delay
+is read against a reference register with no common-path credit. The tree
+stage can write databases that differ from the same inputs with the same
+log (80 bytes in the lane's in release 1.1, 291,705 bytes in the top's in
+release 1.2), after which detailed routing takes another course; the
+source was not found. The top's first ECO pass lost setup in its rerouting
+in release 1.2 (+54.3 ps to +38.5 ps at SS); the cause was not read.
 
 Release 1.0 (commit abc1797, runs lane-eco-14 and cluster-eco-13,
 `runs/2026-12-27-leaf-release.rst`) missed the skew within a lane (82.6 ps
-at SS); the changes since are recorded in `runs/2026-12-28-top-hold.rst`,
-`runs/2026-12-28-release-1.1.rst` (a failed attempt) and
-`runs/2026-12-28-gate-rebuild.rst`.
+at SS); release 1.1 missed the SRAM lead at both levels.
 
 The table below gives the targets against the measured results. Each figure
-names the run it comes from; runs lane-eco-18 and cluster-eco-17 are release
-1.1 at commit 7690008, runs lane-eco-14 and cluster-eco-13 release 1.0 at
-commit abc1797, and `runs/runs.csv` gives the commit of each run.
+names the run it comes from; runs lane-eco-21 and cluster-eco-23 are release
+1.2 at commit 7ef36a1, runs lane-eco-18 and cluster-eco-17 release 1.1 at
+commit 7690008, and `runs/runs.csv` gives the commit of each run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per product, lane | at most 144 | 144 | lane bench `test=workload` |
 | Cycles per point, cluster | at most 1,200 | 942 | cluster bench `test=workload` |
 | Bench runs | all pass, 40 s together | lane and cluster, every run; cluster 21 to 26 s | `signoff run --only bench`, `runs/2026-12-27-benches.rst` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, survivors 30, 92 and 98 (run lane-eco-18); cluster 30 of 30 and 18 of 20, survivors 102 and 103 (run cluster-eco-17) | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, survivors 30, 92 and 98 (run lane-eco-21); cluster 30 of 30 and 18 of 20, survivors 102 and 103 (run cluster-eco-23) | `signoff run` |
 | Line and branch coverage | 90% | lane 100% and 100%, cluster 100% and 99.8% | `signoff run --only coverage` |
-| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | runs lane-eco-14 and lane-eco-18 |
-| Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | runs cluster-eco-13 and cluster-eco-17 |
-| Lane utilization, project definition | 54% (50 to 55%) | 52.4% final (run lane-eco-18); 52.5% (run lane-eco-14) | figures script |
-| Lane hold buffers | | 3,188 final, 1,789 of them after the tree (run lane-eco-18); 3,346 and 1,883 (run lane-eco-14); 5,526 in run lane-eco-3 | stage logs, `make hold-classes-qev_lane` |
-| Top hold buffers | | 1,424 final, 1,295 of them in the tree stage, in all modes (run cluster-eco-17); 4,632 and 3,030 (run cluster-eco-13), 13,036 in run cluster-eco-7; the aim of a few hundred is not met | stage logs, `make hold-classes-qev_cluster` |
-| SLVT share | at most 28% | lane 4.1% (runs lane-eco-14 and lane-eco-18), top 4.0% (run cluster-eco-17), 3.5% (run cluster-eco-13) | figures script |
-| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%), cluster 4,621 to 4,626 (0.11%), runs lane-eco-18 and cluster-eco-17 | chain check |
-| Lane setup and hold slack, sign-off | 0 | setup +16.1 ps at SS, hold +9.8 ps at FF, every mode (run lane-eco-18); +16.9 and +8.4 ps (run lane-eco-14) | sign-off |
-| Top setup and hold slack | 0 | sign-off: setup +54.8 ps, hold +8.2 ps, every mode and corner (run cluster-eco-17); +65.1 and +1.8 ps (run cluster-eco-13); flat: setup +43.4 ps at SS, hold +9.6 ps (run cluster-eco-17) | sign-off, `make flat-timing` |
-| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 46.2 ps at TT (run lane-eco-18); top 41.1 ps at TT (run cluster-eco-17) | sign-off `clocks` |
-| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane VSS 0.55%, VDD 0.41% (run lane-eco-18); top VDD 1.55%, VSS 1.45% (run cluster-eco-17) | sign-off `ir` |
-| Clock insertion from the cluster pin | at most 595 ps | 506.7 ps from clk at SS, 373.6 ps at FF, 546.3 ps from tck in the scan modes at SS (run cluster-eco-17); 524.8, 389.2 and 572.2 ps (run cluster-eco-13) | `make clock-insertion` |
-| Skew across the hierarchy | 100 ps | 93.3 ps at SS, 87.5 ps at FF (run cluster-eco-17); 98.7 and 94.5 ps (run cluster-eco-13) | `make clock-insertion` |
-| Skew within a lane | 80 ps | 67.5 ps at SS, 64.0 ps at FF, flat, in each lane and mode (run cluster-eco-17); 82.6 ps at SS in release 1.0 (run cluster-eco-13) | `make clock-insertion` |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | lanes 16.7 to 38.3 ps at SS and 17.2 to 39.2 ps at FF, top 17.1 to 21.8 ps and 11.9 to 22.5 ps (run cluster-eco-17); lanes 20.6 to 29.4 ps at SS and 20.2 to 30.8 ps at FF in the release attempt at 22b50dc (run lane-eco-19); top 24.0 to 28.1 ps at SS and 22.0 to 26.0 ps at FF in the trial of the earlier input net (run cluster-eco-22, not a release); flat (open, DR-14) | `make clock-insertion` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-13 and cluster-eco-17) | `make exit-mbist exit-mbist-fault` |
+| Lane die area | at most 22,500 um2 | 22,455 um2 (149.85 um square) | runs lane-eco-18 and lane-eco-21 |
+| Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | runs cluster-eco-17 and cluster-eco-23 |
+| Lane utilization, project definition | 54% (50 to 55%) | 52.4% final (runs lane-eco-18 and lane-eco-21) | figures script |
+| Lane hold buffers | | 3,187 final, 1,789 of them after the tree (run lane-eco-21); 3,188 (run lane-eco-18); 5,526 in run lane-eco-3 | stage logs |
+| Top hold buffers | | 1,491 final, 1,373 of them in the tree stage (1,219 functional, 154 in the test modes), run cluster-eco-23; 1,424 (run cluster-eco-17), 4,632 (run cluster-eco-13), 13,036 in run cluster-eco-7; the aim of a few hundred is not met | stage logs, `make hold-classes-qev_cluster` |
+| SLVT share | at most 28% | lane 4.1% (run lane-eco-21), top 4.2% (run cluster-eco-23) | figures script |
+| Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%), cluster 4,621 to 4,626 (0.11%), runs lane-eco-21 and cluster-eco-23 | chain check |
+| Lane setup and hold slack, sign-off | 0 | setup +15.4 ps at SS, hold +9.7 ps at FF, every mode (run lane-eco-21); +16.1 and +9.8 ps (run lane-eco-18) | sign-off |
+| Top setup and hold slack | 0 | sign-off: setup +39.9 ps, hold +8.2 ps, every mode and corner (run cluster-eco-23); +54.8 and +8.2 ps (run cluster-eco-17); flat: setup +39.9 ps at SS, hold +9.7 ps at FF (run cluster-eco-23) | sign-off, `make flat-timing` |
+| Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 46.2 ps at TT (run lane-eco-21); top 45.9 ps at TT (run cluster-eco-23) | sign-off `clocks` |
+| Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane VSS 0.55%, VDD 0.41% (run lane-eco-21); top VDD 1.55%, VSS 1.45% (run cluster-eco-23) | sign-off `ir` |
+| Clock insertion from the cluster pin | at most 595 ps | 498.3 ps from clk at SS, 367.1 ps at FF, 540.9 ps from tck in the scan modes at SS (run cluster-eco-23); 506.7, 373.6 and 546.3 ps (run cluster-eco-17) | `make clock-insertion` |
+| Skew across the hierarchy | 100 ps | 82.2 ps at SS, 80.6 ps at FF (run cluster-eco-23); 93.3 and 87.5 ps (run cluster-eco-17) | `make clock-insertion` |
+| Skew within a lane | 80 ps | 67.6 ps at SS, 64.1 ps at FF, flat, in each lane and mode (run cluster-eco-23); 82.6 ps at SS in release 1.0 (run cluster-eco-13) | `make clock-insertion` |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | top 23.9 to 28.1 ps at SS and 22.0 to 26.0 ps at FF; lanes 20.6 to 29.4 ps at SS and 20.2 to 30.8 ps at FF, `u_colbuf.u_ram1` 0.8 ps over at FF (run cluster-eco-23, flat; open, DR-14); release 1.1: lanes 16.7 to 39.2 ps, top 11.9 to 22.5 ps (run cluster-eco-17) | `make clock-insertion` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-17 and cluster-eco-23) | `make exit-mbist exit-mbist-fault` |
 
 ## RTL freeze
 
