@@ -15,16 +15,16 @@ specified in "QEV Cluster Interface" and are not repeated here.
 
 Every figure below names the run it was measured on. The hand-off files
 of both levels were written by ``make handoff`` from the final databases of
-release 1.1, runs lane-eco-18 and cluster-eco-17 (commit 7690008), and each
+release 1.2, runs lane-eco-21 and cluster-eco-23 (commit 7ef36a1), and each
 level's four SDC files read alone at SS, TT and FF pass (24 sessions). Both
 levels end in SIGNOFF PASS (Section 8). The clock figures of Section 2 are
-read from the hand-off files of release 1.1. The outline and pin positions
+read from the hand-off files of release 1.2. The outline and pin positions
 of Section 1 and the MBIST and TAP results of Section 7.2 were read from
 the hand-off of release 1.0 (runs lane-eco-14 and cluster-eco-13, commit
-abc1797) and were not read again from release 1.1, whose floorplan and pin
-scripts are unchanged. The manifest of the release 1.1 hand-off names run
-cluster-eco-16, the newest ECO row of the run table at commit 7690008; its
-views are those of run cluster-eco-17.
+abc1797) and were not read again from the hand-off files of releases 1.1
+and 1.2, whose floorplan and pin scripts are unchanged; the exit runs of
+release 1.2 on its final netlists give the same MBIST result (done 5,273
+cycles after the start, each planted fault raising its own flag).
 
 1. Outline and Pins
 ===================
@@ -98,22 +98,22 @@ Clock      Period      Pin load (SS)   Use
 =========  ==========  ==============  =======================================
 ``clk``    1.176 ns    8.25 fF         core, lanes and MBIST, 850 MHz
 ``hclk``   2.000 ns    7.42 fF         AHB-Lite slave and bridge, 500 MHz
-``tck``    20.000 ns   14.55 fF        TAP; in the scan modes every register
+``tck``    20.000 ns   13.98 fF        TAP; in the scan modes every register
 =========  ==========  ==============  =======================================
 
 The arrivals inside the block are given in the table below. The mean
 register arrival is the one that the hand-off SDC headers state and that the
 port budgets count from. The latest insertion comes from ``make
 clock-insertion``, read flat on the rising edge at every sink. Both are at
-SS on run cluster-eco-17.
+SS on run cluster-eco-23.
 
 =========  ====================  ====================  ====================
 Clock      Modes                 Mean arrival          Latest insertion
 =========  ====================  ====================  ====================
-``clk``    func, mbist           449.0 ps              506.7 ps
-``hclk``   func, mbist           131.2 ps
-``tck``    func, mbist (TAP)     399.2 ps
-``tck``    scan_shift,           488.4 ps              546.3 ps
+``clk``    func, mbist           445.6 ps              498.3 ps
+``hclk``   func, mbist           130.2 ps
+``tck``    func, mbist (TAP)     399.6 ps
+``tck``    scan_shift,           488.4 ps              540.9 ps
            scan_capture
 =========  ====================  ====================  ====================
 

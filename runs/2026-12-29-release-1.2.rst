@@ -140,7 +140,26 @@ margin. The path that the rerouting slowed was not read.
 5. Hand-off
 ===========
 
-HANDOFF
+``make handoff`` wrote the views of both levels from this run, and ``make
+check-handoff-sdc`` read each level's four SDC files alone in a plain timer
+session at SS, TT and FF: 24 sessions, each PASS. The manifests name runs
+lane-eco-21 and cluster-eco-23 at commit 7ef36a1 and mark the tree dirty:
+``runs/signoff.csv`` (written by the ``signoff run`` of ``make signoff``)
+and ``runs/runs.csv`` (this record's rows) differed from the commit. The
+hand-off SDC headers give the mean register arrivals at SS that the port
+budgets count from: ``clk`` 445.6 ps, ``hclk`` 130.2 ps, ``tck`` 399.6 ps
+in the functional modes and 488.4 ps in the scan modes at the top, and
+``clk`` 234.9 ps in the lane.
+
+``make hold-classes`` on the final databases gives the hold cells by class:
+
+- the lane 3,187 (register to scan input 1,557, input port to register
+  data 882, register to register data 360, register to SRAM ``wd_in`` 311
+  and 18 more that also reach a scan input, the rest 59);
+- the top 1,491 (register to SRAM ``wd_in`` 582 and 23 more that also
+  reach a scan input, input port to register data 528, register to
+  register data 207, register to scan input 132, the rest 19), of which
+  1,373 were placed by the tree stage.
 
 6. Open
 =======
