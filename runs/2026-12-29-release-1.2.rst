@@ -49,8 +49,8 @@ The top's ECO (``build/qev_cluster/logs/8_eco*.log``):
   21.6 ps at their best size), slew repaired, 57 hold cells, +54.3 ps and
   +10.0 ps after the repair; 753 nets routed again, no router violation;
   after that rerouting setup read +38.5 ps and hold +9.2 ps, and
-  ``net3609`` again read 340.3 ps at two far sinks (``8_eco.txt``), as in
-  the attempt at 22b50dc;
+  the same two sinks as in the attempt at 22b50dc, ``_26169_/B`` and
+  ``_26172_/B``, read 340.3 ps against 320 ps (``8_eco.txt``);
 - test-mode pass: 25 hold cells in scan capture, none in scan shift, 203
   nets routed again, no router violation;
 - last pass, first run: slew over its limit at 2 pins, repaired
