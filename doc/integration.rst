@@ -128,15 +128,17 @@ shift.
 ======================
 
 Every reset asserts asynchronously and is active low. The minimum lengths
-and release rules are given in the table below. The lengths cover the
-synchronizers, the lane reset pipeline and one bridge handshake, as
-derived in the specification, Section 6.3.
+at the rated clock frequencies and the release rules are given in the table
+below. The lengths cover the synchronizers, the lane and core reset
+pipeline and one bridge handshake, as derived in the specification, Section
+6.3. Below the rated frequencies, "QEV Cluster Interface", Section 5.1 gives
+them in clock cycles.
 
 ===========  ===========  ====================================================
 Reset        Min. low     Release
 ===========  ===========  ====================================================
 ``rst_n``    100 ns       At any time. The block synchronizes the release to
-                          ``clk``. An AHB-Lite access within 12 ns after the
+                          ``clk``. An AHB-Lite access within 14 ns after the
                           release still completes with ERROR.
 ``hresetn``  100 ns       Synchronously to ``hclk``, as AHB-Lite requires. The
                           slave captures an address phase in the first

@@ -160,13 +160,15 @@ clocks every register of the cluster.
 A column word is transferred in each cycle in which ``col_valid`` and
 ``col_ready`` are both high. The words of one point arrive in index order,
 starting at index 0, and the word with ``col_last`` high ends the point. A
-point also ends at its 24th word. Points are numbered from 0 in the order in
+point also ends at its 24th word. A point of fewer than 21 words gives one
+quotient, whose value is undefined. Points are numbered from 0 in the order in
 which they arrive, starting again at 0 with each job.
 
 ``col_ready`` is high only while a job is running, fewer than POINTS points
 of the job have been accepted and the staging buffer has room. It can fall
 in any cycle, so a source must hold ``col_data`` and ``col_last`` while
-``col_valid`` is high and ``col_ready`` is low. ``col_ready`` is forced low
+``col_valid`` is high and ``col_ready`` is low. A source may lower
+``col_valid`` before its word is taken. ``col_ready`` is forced low
 combinationally while ``rst_n`` is low, so no word is accepted in a cycle in
 which the core reset is asserted, even between clock edges.
 
@@ -175,11 +177,13 @@ which the core reset is asserted, even between clock edges.
 
 Each point yields one quotient on ``res_data``, in point order. ``res_last``
 is high with the quotient of point POINTS - 1. While ``res_valid`` is high
-and ``res_ready`` is low, ``res_data`` and ``res_last`` hold. Back-pressure
-of any length is allowed. While ``res_ready`` is low the cluster dispatches
+and ``res_ready`` is low, ``res_data`` and ``res_last`` hold. ``res_valid``
+stays high until the quotient is taken, except in a core reset or while
+MBIST is enabled. Back-pressure of any length is allowed. While ``res_ready`` is low the cluster dispatches
 at most 56 points beyond the last quotient sent and holds at most eight
 more in the staging buffer, so at most 64 accepted points wait for their
-quotient. It then stops accepting columns, and no quotient is lost. ``res_valid`` is forced low combinationally while ``rst_n`` is low.
+quotient. A point counts from its first accepted word, so no word of a 65th
+point is accepted, and no quotient is lost. ``res_valid`` is forced low combinationally while ``rst_n`` is low.
 
 2.4 AHB-Lite slave
 ------------------
@@ -200,7 +204,17 @@ The cases below complete with ERROR:
   is busy (STATUS.BUSY is 1)
 * a START with POINTS equal to 0
 * any access while the core is in reset or MBIST is enabled. Such an access
-  completes in at most four ``hclk`` cycles and never waits on the core.
+  never waits on the core. It completes at most four ``hclk`` cycles after
+  the edge that samples its address phase, and
+  one already under way completes at most five ``hclk`` cycles after
+  ``rst_n`` falls or MBIST is enabled, because the core reset reaches the
+  slave through the two stages of a synchronizer.
+
+Every other access completes with OKAY. A write of CTRL with bit 0 clear
+has no effect. An access answered with ERROR has no effect, except one that
+a core reset or the start of MBIST catches while it waits, which may
+already have been performed. After a core reset a CONST commit then stands,
+since no reset clears the constant store.
 
 A transfer in the first ``hclk`` cycle after ``hresetn`` rises is captured
 and served. ``hreadyout`` stays low until the slave has left reset, so the
@@ -213,7 +227,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n``
 resets the TAP asynchronously and directly. ``tms`` must be high while
 ``trst_n`` rises, which holds Test-Logic-Reset, so the TAP follows ``tms``
 from the first rising edge of ``tck`` after the release. Test-Logic-Reset
-selects IDCODE and clears the SCAN_MODE and MBIST_RUN registers. The
+selects IDCODE and clears the SCAN_MODE and MBIST_RUN registers. Reached
+through ``tms``, it acts on MBIST_RUN as ``trst_n`` does. A running MBIST
+stops, its flags and done are not valid, and the core is released. The
 instruction register captures 0001. Codes not listed select BYPASS.
 
 =====  ============  ======  ==============================================
@@ -240,11 +256,32 @@ the core functional logic is held in reset, a running job is lost and every
 AHB-Lite access completes with ERROR. The run clears the 20 fail flags when
 it starts and ends within 20,000 core clock cycles with done set and running
 cleared. The flags and done hold until MBIST_RUN is written 0, which also
-releases the core. A new run needs MBIST_RUN to be written 0 and then 1. A core reset
-during a run stops it, and if MBIST_RUN is still 1 when the reset ends, a
-new run starts.
+releases the core. When MBIST_RUN returns to 0, the registers read as after
+a core reset and the constant holding register is cleared. A new run needs
+MBIST_RUN to be written 0 and then 1, or a core reset. A core reset with
+MBIST_RUN at 1 stops a run in progress and starts a new run when the reset
+ends, also when the earlier run had finished.
 After a run the macros hold test patterns, so the host must reset the core
 and write new constants before the next job.
+
+MBIST_RUN changes at the rising ``tck`` edge that leaves Update-DR. The
+table below counts, from that edge, the ``clk`` edges and then the further
+``hclk`` edges after which each effect holds. Each count is one higher when
+a synchronizer's first sample misses the change, and the last column gives
+the longest time.
+
+=========  ===========================================  =====  ======  =======
+MBIST_RUN  Effect                                       clk    hclk    At most
+=========  ===========================================  =====  ======  =======
+1          ``col_ready`` and ``res_valid`` held low     4              5.9 ns
+1          AHB-Lite accesses answered with ERROR        3      2       10.7 ns
+0          AHB-Lite accesses served again               4      2       11.9 ns
+=========  ===========================================  =====  ======  =======
+
+After a 1, an access still waiting at the ``hclk`` edge of the table and
+every access whose address phase is sampled at that edge or later complete
+with ERROR. After a 0, an access whose address phase is sampled at that edge
+or later is served, and an earlier one completes with ERROR.
 
 The fail flags are indexed as in the table below.
 
@@ -282,7 +319,7 @@ Offset                         Name      Access  Description
 =============================  ========  ======  =========================================
 0x000                          ID        RO      0x51455601
 0x004                          CTRL      WO      bit 0 START, reads as 0
-0x008                          STATUS    RO      bit 0 BUSY, bit 1 DONE
+0x008                          STATUS    RO      bit 0 BUSY, bit 1 DONE, bits 31:2 read 0
 0x00C                          POINTS    RW      bits 15:0 job point count, reset 0, bits 31:16 read 0
 0x010                          CYCLES    RO      core cycles of the current or last job
 0x014                          PRODUCTS  RO      Montgomery products of the current or last job
@@ -402,19 +439,29 @@ of its point. The east lane of a row merges its own results with those on
 ``res_in_*`` through a two-entry buffer and alternates between the two
 sources when both wait. Results from ``res_in_*`` leave in the order in
 which they arrived. While ``res_out_ready`` is low the buffer takes at most
-two results, then drops ``res_in_ready``. ``res_in_ready`` is low while the
-lane is in reset or ``bist_en`` is high. ``res_out_*`` hold while
+two results, then drops ``res_in_ready``. ``res_in_ready`` and
+``res_out_valid`` are low while the lane is in reset or ``bist_en`` is high,
+from the first ``clk`` edge of the reset or the second after ``bist_en``
+rises, and results inside the lane are lost. ``res_out_*`` hold while
 ``res_out_valid`` is high and ``res_out_ready`` is low. A lane whose
 quotient has not yet left stalls before it finishes its next point. No
-result is lost or duplicated under any back-pressure. The quotient of a
-point reaches the buffer at most 40 cycles after the point's last product
-strobe.
+result is lost or duplicated under any back-pressure.
 
-``mul_done`` is high for one cycle for each finished Montgomery product.
-With both banks kept full and ``res_out_ready`` high, the products are 144
-cycles apart on average, and a point takes 26 products. A point whose last word reaches an idle lane
-gives its first product strobe 158 cycles after that word is on
-``dsp_in_*``.
+``mul_done`` is high for one cycle for each finished Montgomery product, and
+a point takes 26 products. The timing of the strobes and the quotient
+depends on the multiplier word width, the parameter ``WORD_BITS`` of
+``qev_lane``, which is 32 as planned or 16 as accepted. The table below gives
+it for both widths, with ``res_out_ready`` high. The strobe spacing holds
+with both banks kept full. The first strobe is counted from the cycle in
+which the last word of a point that reaches an idle lane is on ``dsp_in_*``.
+
+===================================================  ==================  ==================
+Item, in cycles                                      ``WORD_BITS`` = 32  ``WORD_BITS`` = 16
+===================================================  ==================  ==================
+Product strobes apart, on average                    144                 544
+Last word into an idle lane to the first strobe      158                 558
+Last strobe to the quotient at the buffer, at most   40                  65
+===================================================  ==================  ==================
 
 4.4 MBIST collar
 ----------------
@@ -447,22 +494,42 @@ rst_n      100 ns      Clears the core logic and the lanes: a running job
                        ``col_ready`` and ``res_valid`` fall at once. The
                        constant store keeps its contents. An AHB-Lite access
                        that is waiting on the core completes with ERROR.
+                       One whose answer is already on its way back to the
+                       slave completes either with OKAY and the core's
+                       answer or with ERROR.
 hresetn    100 ns      Clears the AHB-Lite slave and the fabric side of the
-                       bridge. The core and a running job go on. A request
-                       that was waiting is performed at most once.
+                       bridge, and ``hreadyout`` rises at once. The core and
+                       a running job go on. A request that was waiting is
+                       performed at most once.
 trst_n     100 ns      Resets the TAP, clears SCAN_MODE and MBIST_RUN. A
                        running MBIST stops, and its flags and done are
                        not valid.
 =========  ==========  ======================================================
+
+The clocks may run at any frequency up to their rated ones (850 MHz for
+``clk``, 500 MHz for ``hclk``, 50 MHz for ``tck``). The minimum lengths above
+hold at the rated frequencies. Below them, ``rst_n`` and ``hresetn`` must
+each stay low for at least 85 ``clk`` cycles and at least 50 ``hclk``
+cycles, and ``trst_n`` for at least 100 ns.
 
 Every reset asserts asynchronously. ``rst_n`` and ``hresetn`` are released
 through two-stage synchronizers, and ``trst_n`` acts directly on the TAP.
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
 requires, because the slave captures an address phase in the first cycle
 after the release. The first access after a reset may come in the first
-cycle after it ends. After ``rst_n`` rises, the core's release takes up to
-four ``clk`` and three ``hclk`` cycles to reach the slave, and an access in
-that time (at most 12 ns) still completes with ERROR, as during the reset.
+cycle after it ends. ``hreadyout`` is high while ``hresetn`` is low, from
+its assertion and before any ``hclk`` edge.
+
+A reset reaches another clock domain only through the two stages of a
+synchronizer. The slave sees ``rst_n`` at most three ``hclk`` cycles after
+it falls, and the core sees ``hresetn`` three ``clk`` cycles after the first
+``hclk`` edge in reset. After ``rst_n`` rises, the core's release takes up
+to six ``clk`` and three ``hclk`` cycles to reach the slave, and an access
+in that time (at most 14 ns) still completes with ERROR, as during the
+reset. After ``hresetn`` rises, the slave leaves reset in two ``hclk``
+cycles and then waits two more for its copies of the core state and of the
+bridge acknowledge. An access in the first cycle after the release waits
+through these four cycles with ``hreadyout`` low before it crosses.
 
 5.2 Power-on and mode changes
 -----------------------------

@@ -54,9 +54,10 @@ quotient. The collector puts the quotients back into point order and sends
 them on the result stream. The job ends when the quotient of the last point
 has been sent, and STATUS.DONE is then set.
 
-A lane finishes one point every 3,744 cycles, so four lanes finish one point
-every 936 cycles on average. The requirement is one point per 1,200 cycles on
-the testbench workload.
+With the planned 32-bit multiplier word a lane finishes one point every
+3,744 cycles, so four lanes finish one point every 936 cycles on average. The
+requirement is one point per 1,200 cycles on the testbench workload. With the
+accepted 16-bit word a lane takes 14,144 cycles per point (Section 10.3).
 
 2. Arithmetic
 =============
@@ -123,7 +124,8 @@ W          s     n'          Word products   Cycles per product   Cycles per poi
 Products start every 2s^2 + 2s cycles back to back. Operand loading and the
 final subtraction of one product overlap its neighbours. The latency from the
 start of a product to its result is a fixed number LAT, at most 2s^2 + 4s
-(160 cycles at W = 32).
+(160 cycles at W = 32 and 576 at W = 16). The sequencer's slot and step
+follow the same product period (Section 4.1).
 
 The accumulate stage adds the carry-save word product, the running word
 t[j] and the carry into 2W bits. At W = 32 this is a 64-bit addition that
@@ -192,16 +194,28 @@ schedule is ordered around read-after-write hazards in the way of the paper
 "Throughput/area optimised pipelined architecture for elliptic curve crypto
 processor", Section 3.4 and Table 1.
 
-The table has one slot for each of the 26 products, 144 cycles long. Each
-slot has eight steps, 18 cycles apart, and each step holds at most one
-operation. Step 0 of every slot loads that slot's product into the
-multiplier's waiting buffer. The other steps hold adder operations (add,
-subtract, subtract one, pass) and spills from a register to a scratch word.
-A step is requested at cycle ``144 slot + 18 step`` of the point period,
-when the column-buffer reads of its operands are requested, and is issued
+The table has one slot for each of the 26 products, one product period
+long. Each slot has eight steps, an eighth of the period apart, and each step
+holds at most one operation. Step 0 of every slot loads that slot's product
+into the multiplier's waiting buffer. The other steps hold adder operations
+(add, subtract, subtract one, pass) and spills from a register to a scratch
+word. A step is requested at cycle ``P slot + (P / 8) step`` of the point
+period, where P is the product period of Section 2.2. The column-buffer
+reads of its operands are requested in that cycle, and the step is issued
 three cycles later, when the read data arrive. Operand A is a register or a
 point-value word, and operand B is a register, a constant, a fold constant
 of the point's residue or R mod r.
+
+The sequencer derives the step from ``WORD_BITS``, which the lane passes to
+it. The table below gives the timing of the schedule at both accepted word
+widths.
+
+=========  ==================  ==================  ===================
+W          Slot, P (cycles)    Step, P / 8         Point period, 26 P
+=========  ==================  ==================  ===================
+32         144                 18                  3,744
+16         544                 68                  14,144
+=========  ==================  ==================  ===================
 
 The schedule wraps across points. The operations of a point are split into
 its head, which reads the point's bank, and its tail, which runs during the
@@ -220,7 +234,7 @@ violation.
 * A register is read only after it is written, which is the adder latency
   plus one cycle after an addition and the longest product latency plus one
   cycle after a product load. A product result appears LAT cycles after its
-  start, later than the start of the next product 144 cycles on, so no
+  start, later than the start of the next product one slot on, so no
   product takes the result of the product issued just before it.
 * A destination register holds no live value from the issue of the
   operation that writes it, so a stall or an early product result never
@@ -242,6 +256,10 @@ violation.
 
 The model's executor runs the table cycle by cycle on the vectors of
 ``tests/cases`` and compares each quotient with ``model/constraints.py``.
+It runs the one table at both accepted word widths, with the slot, step and
+product latencies of each. The generator gives the same table at both
+widths, and it also checks the sequencer's step and the multiplier's period,
+as the lane passes ``WORD_BITS`` to them, at both widths.
 
 5. Units
 ========
@@ -361,8 +379,11 @@ contain no asynchronous reset.
 
 * ``bist_rst_n`` is the synchronized core reset, for ``clu_mbist`` and the
   control of the top SRAM wrappers.
-* ``core_rst_n`` is registered once and is also asserted while MBIST is
-  enabled. It resets the top's functional core logic.
+* ``core_rst_n`` is released one ``clk`` cycle after ``lane_rst_n`` and is
+  also asserted while MBIST is requested or enabled. It resets the top's
+  functional core logic. By the time it is released, MBIST_RUN has passed
+  its synchronizer, so a core reset that ends with MBIST_RUN at 1 never
+  releases the core before MBIST takes it again.
 * ``lane_rst_n`` passes two more clock stages and drives every lane's
   ``rst_n``. MBIST does not assert it, so the lane fail flags survive a run.
 
@@ -373,11 +394,22 @@ gate-level simulation from a random start state showed a lane leaving reset
 for those cycles.
 * ``fabric_rst_n`` is the synchronized fabric reset.
 
-The reset state of each domain is carried into the other through a
-``cell_sync2`` cleared by the source domain's reset pin, so the other domain
-sees an assertion at once and a release only after the source has left
-reset. ``col_ready`` and ``res_valid`` are forced low by the ``rst_n`` pin
+Every ``cell_sync2`` is cleared by the synchronized reset of the domain it
+is clocked in (``fabric_rst_n`` in ``hclk``, ``bist_rst_n`` in ``clk``, and
+``trst_n`` in ``tck``). A reset therefore reaches another domain only through
+the two stages, and the logic behind a synchronizer never sees its output
+change between its own clock edges. The reset state of each domain is
+carried into the other in this way, as are the bridge request and
+acknowledge, MBIST_RUN and the MBIST running and done flags. The core
+state, the request and the acknowledge travel inverted. A copy that its own
+domain's reset clears then reads as an available core with an acknowledge
+still open, or as a request still open, and the side that has left reset
+waits two cycles for the far side's true level before it issues or takes a
+request. ``col_ready`` and ``res_valid`` are forced low by the ``rst_n`` pin
 itself, so no port accepts or offers a transfer while its logic is in reset.
+``hreadyout`` is forced high by the ``hresetn`` pin itself, as AHB-Lite
+requires of a slave in reset, from the assertion on and before any ``hclk``
+edge.
 The address phase registers of ``clu_ahb`` are cleared by the ``hresetn``
 pin, not by the synchronized reset, so a transfer in the first ``hclk`` cycle
 after the release is captured and answered once the slave has left reset.
@@ -388,7 +420,7 @@ a fabric reset is, and the pin is timed as an ``hclk`` input.
 ------------------------
 
 The minimum length of each reset is 100 ns. It must cover the two-stage
-synchronizers, the two-stage lane reset pipeline and one full bridge
+synchronizers, the lane and core reset pipeline and one full bridge
 handshake. The table below counts each in cycles of its own clock, taking
 each synchronizer crossing as two destination cycles plus one cycle of the
 register that samples it.
@@ -398,7 +430,9 @@ Item                                                             clk     hclk   
 ===============================================================  ======  ======  ======  ==========
 Core reset synchronizer, two stages                              2                       2.35 ns
 Fabric reset synchronizer, two stages                                    2               4.00 ns
-``core_rst_n`` register and lane reset pipeline, two stages      3                       3.53 ns
+Lane reset pipeline and ``core_rst_n`` register, three stages    3                       3.53 ns
+Core reset state into hclk, two stages                                   3               6.00 ns
+Fabric reset state into clk, two stages                          3                       3.53 ns
 Bridge request rise into clk                                     3                       3.53 ns
 Core answer, at most                                             16                      18.82 ns
 Bridge acknowledge rise into hclk                                        3               6.00 ns
@@ -409,25 +443,31 @@ answer)
 100 ns                                                           85.0    50      5       100.00 ns
 ===============================================================  ======  ======  ======  ==========
 
-The full handshake is the longest item, at 37.9 ns. The synchronizer stages
-and the lane pipeline do not add to it, because a reset pin clears the
-synchronizer and the cross-domain copies of its own domain at once, so the
-bridge on the far side starts to drop or finish its request in the same
-cycle in which the near side's synchronizer stages begin. 100 ns covers the
-sum of all rows (50.9 ns) with almost a factor of two to spare, so the
-minimum does not rest on the exact answer bound of ``clu_regs``. The three
-cases run as follows.
+The full handshake is the longest item, at 37.9 ns. A reset reaches the far
+side of the bridge only through a reset-state copy or through the handshake
+itself, so those stages add to it, and the far side starts to drop or
+finish its request three of its own cycles after the assertion. 100 ns
+covers the sum of every row but the handshake total (57.3 ns) with 43 ns to
+spare, so the minimum does not rest on the exact answer bound of
+``clu_regs``. The three cases run as follows.
 
 * ``rst_n`` alone needs every core register to see a clock edge in reset,
   which takes three ``clk`` cycles for the lane registers (3.5 ns). The
-  fabric side sees the core reset at once, answers a waiting access with
-  ERROR within four ``hclk`` cycles (8 ns) and lowers its request.
-* ``hresetn`` alone leaves the core side with at most the rest of one
-  handshake, an answer of at most 16 cycles, the acknowledge and its fall
-  into ``hclk``. That is at most 17 ``clk`` and 3 ``hclk`` cycles (26.0 ns).
+  slave sees the core reset through its copy after at most three ``hclk``
+  cycles, answers a waiting access with ERROR in two more (10 ns in all)
+  and lowers its request. A request that the slave issued just before its
+  copy fell reaches the core side three ``clk`` cycles later. The core
+  reset must last until then, or the core performs a request that the slave
+  answers with ERROR.
+* ``hresetn`` alone reaches the core side through the request, which falls
+  on the first ``hclk`` edge in reset, three ``clk`` cycles later. The core
+  side then has at most the rest of one handshake, an answer of at most 16
+  cycles and the fall of its acknowledge. That is at most 20 ``clk`` cycles
+  and one ``hclk`` cycle (25.5 ns). The slave's copy of the acknowledge is
+  held cleared meanwhile and refills after the release.
 * ``trst_n`` alone resets the TAP directly. 100 ns is five ``tck`` periods.
-  The MBIST enable then reaches the lane collars in about five ``clk``
-  cycles (6 ns).
+  The cleared MBIST enable then reaches the lane collars through its two
+  synchronizer stages in about five ``clk`` cycles (6 ns).
 
 The reset bench runs (``test=resets`` and ``test=reset_min``) apply every
 reset at exactly 100 ns, alone and together, in each cycle of a bridge
@@ -747,11 +787,12 @@ The throughput figures are derived in the table below.
 Item                                        Value        Derivation
 ==========================================  ===========  ================================
 Cycles per product, W = 32                  144          2 x 8^2 + 2 x 8
-Cycles per point in one lane                3,744        26 x 144
-Cycles per point, four lanes                936          3,744 / 4
+Cycles per point in one lane, W = 32        3,744        26 x 144
+Cycles per point, four lanes, W = 32        936          3,744 / 4
 Requirement                                 1,200
 Cycles per product, W = 16                  544          2 x 16^2 + 2 x 16
-Cycles per point, four lanes, W = 16        3,536        26 x 544 / 4
+Cycles per point in one lane, W = 16        14,144       26 x 544
+Cycles per point, four lanes, W = 16        3,536        14,144 / 4
 ==========================================  ===========  ================================
 
 ``WORD_BITS`` = 32 is planned. ``WORD_BITS`` = 16 is accepted as a fallback
@@ -761,6 +802,13 @@ prints ``FIGURE cycles_per_product N`` and the cluster workload run
 ``FIGURE cycles_per_point N``, counted from the first accepted column word
 to the last result sent over 64 points, with the column source always valid
 and ``res_ready`` always high.
+
+A second build of the lane bench, with the lane at ``WORD_BITS`` = 16, sends
+the constants and one point into an idle lane (``test=single``). It checks 26
+product strobes 544 cycles apart, the first 558 cycles after the point's
+last word, and the quotient's value and its arrival at most 65 cycles after
+the last strobe. CI runs it (``tb/lane/run_width.sh``) beside the sign-off
+bench, which builds the lane at the planned width only.
 
 10.4 Timing margins
 -------------------

@@ -221,14 +221,19 @@ def check_results(lane, points, constants, numbers):
 
 
 def verify(table):
-    # Runs the table on random points, steady and with stalls, and returns the first fault or None
+    # Runs the table on random points, steady and with stalls, at the word
+    # width that schedule.set_word_bits last set, and returns the first fault or None.
+    # Arrivals and result waits count in product slots, so they meet the same
+    # periods at every width.
     rng = random.Random(11)
+    slot = schedule.SLOT_CYCLES
     points = [[rng.randrange(field.r) for _ in range(constraints.VALUES_PER_POINT)] for _ in range(6)]
     constants = [rng.randrange(field.r) for _ in range(constraints.CONSTANT_WORDS)]
+    arrivals = [slots * slot for slots in (0, 21, 83, 84, 139, 278)]
     runs = [
         (schedule.MUL_LATENCY, None, lambda: 0),
         (schedule.MUL_LATENCY_MAX, None, lambda: 0),
-        (schedule.MUL_LATENCY, [0, 3000, 12000, 12100, 20000, 40000], lambda: rng.choice([0, 40, 5000])),
+        (schedule.MUL_LATENCY, arrivals, lambda: rng.choice([0, 40, 35 * slot])),
     ]
     for latency, arrivals, take in runs:
         try:
@@ -260,22 +265,29 @@ def main():
                         help="SRAM request to read data, in cycles")
     parser.add_argument("--mul-latency", type=int, action="append",
                         help="multiplier load to done, in cycles (repeatable)")
+    parser.add_argument("--word-bits", type=int, action="append", choices=schedule.ACCEPTED_WORD_BITS,
+                        help="multiplier word width (repeatable, default every accepted width)")
     args = parser.parse_args()
     schedule.set_read_latency(args.read_latency)
-    latencies = args.mul_latency or [schedule.MUL_LATENCY, schedule.MUL_LATENCY_MAX]
 
+    # One table, generated at the planned width, runs at every width
     table, _ = schedule.build_table()
     points, constants, source = load_job()
     numbers = list(range(len(points)))
     rng = random.Random(args.seed)
     scenarios = []
-    for latency in latencies:
-        scenarios.append(("steady, multiplier latency %d" % latency, latency, None, lambda: 0))
-        scenarios.append(("late points, back-pressure, latency %d" % latency, latency,
-                          [p * 4000 + rng.randrange(0, 6000) for p in range(len(points))],
-                          lambda: rng.choice([0, 0, 1, 50, 3000, 9000])))
+    for bits in args.word_bits or schedule.ACCEPTED_WORD_BITS:
+        schedule.set_word_bits(bits)
+        slot = schedule.SLOT_CYCLES
+        for latency in args.mul_latency or [schedule.MUL_LATENCY, schedule.MUL_LATENCY_MAX]:
+            scenarios.append((bits, "steady, multiplier latency %d" % latency, latency, None, lambda: 0))
+            scenarios.append((bits, "late points, back-pressure, latency %d" % latency, latency,
+                              [p * 28 * slot + rng.randrange(0, 42 * slot) for p in range(len(points))],
+                              lambda slot=slot: rng.choice([0, 0, 1, 50, 21 * slot, 62 * slot])))
     status = 0
-    for name, latency, arrivals, take in scenarios:
+    for bits, name, latency, arrivals, take in scenarios:
+        schedule.set_word_bits(bits)
+        name = "W = %d, %s" % (bits, name)
         if arrivals:
             arrivals = sorted(arrivals)
         try:
@@ -285,7 +297,7 @@ def main():
             print("FAIL %s: %s" % (name, error))
             status = 1
             continue
-        print("pass %-40s %d points of %s" % (name, len(points), source))
+        print("pass %-48s %d points of %s" % (name, len(points), source))
         if arrivals is None:
             loads = lane.loads
             per_product = (loads[-1] - loads[0]) / (len(loads) - 1)

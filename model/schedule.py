@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 ROM_PATH = ROOT / "rtl" / "lane" / "lane_sched_rom.sv"
 SEQ_PATH = ROOT / "rtl" / "lane" / "lane_seq.sv"
 LANE_PATH = ROOT / "rtl" / "lane" / "qev_lane.sv"
+MONT_PATH = ROOT / "rtl" / "lane" / "lane_mont.sv"
 
 # ============================================================================
 # Machine parameters
@@ -22,22 +23,40 @@ LANE_PATH = ROOT / "rtl" / "lane" / "qev_lane.sv"
 # Multiplier latencies count from the load cycle to the done strobe. The
 # schedule is built for MUL_LATENCY_MAX, the multiplier's bound, and the
 # executor runs both.
-WORD_BITS        = 32
-WORDS            = 256 // WORD_BITS
-SLOT_CYCLES      = 2 * WORDS * WORDS + 2 * WORDS
-PRODUCTS         = 26
-STEPS            = 8
-STEP_CYCLES      = SLOT_CYCLES // STEPS
-PERIOD_CYCLES    = PRODUCTS * SLOT_CYCLES
-READ_LATENCY     = 3
-ADD_LATENCY      = 3
-MUL_LATENCY      = 2 * WORDS * WORDS + 2 * WORDS + 7
-MUL_LATENCY_MAX  = 2 * WORDS * WORDS + 4 * WORDS + 1
-REGISTERS        = 6
-QUOTIENT_ENTRY   = 5
-SCRATCH_FIRST    = 32
-SCRATCH_WORDS    = 32
-TAIL_SLOTS       = 2
+#
+# One table serves every accepted word width, since the sequencer spaces the
+# same steps one eighth of the width's product period apart. The table is
+# generated at the planned width. Its check generates it again at each
+# accepted width, which must give the same table, and the executor runs it
+# with that width's slot, step and multiplier latencies (set_word_bits).
+ACCEPTED_WORD_BITS = (32, 16)
+TABLE_WORD_BITS    = 32
+PRODUCTS           = 26
+STEPS              = 8
+READ_LATENCY       = 3
+ADD_LATENCY        = 3
+REGISTERS          = 6
+QUOTIENT_ENTRY     = 5
+SCRATCH_FIRST      = 32
+SCRATCH_WORDS      = 32
+TAIL_SLOTS         = 2
+
+
+def set_word_bits(bits):
+    global WORD_BITS, WORDS, SLOT_CYCLES, STEP_CYCLES, PERIOD_CYCLES, MUL_LATENCY, MUL_LATENCY_MAX
+    if bits not in ACCEPTED_WORD_BITS:
+        raise SystemExit("schedule: word width %d is not one of %s" % (bits, ACCEPTED_WORD_BITS))
+    WORD_BITS       = bits
+    WORDS           = 256 // bits
+    SLOT_CYCLES     = 2 * WORDS * WORDS + 2 * WORDS
+    STEP_CYCLES     = SLOT_CYCLES // STEPS
+    PERIOD_CYCLES   = PRODUCTS * SLOT_CYCLES
+    MUL_LATENCY     = 2 * WORDS * WORDS + 2 * WORDS + 7
+    MUL_LATENCY_MAX = 2 * WORDS * WORDS + 4 * WORDS + 1
+
+
+set_word_bits(TABLE_WORD_BITS)
+
 
 # Micro-op kinds and adder functions, as encoded in the ROM
 KIND_NONE    = 0
@@ -99,6 +118,7 @@ ALU_NAMES = {ALU_ADD: "add", ALU_SUB: "sub", ALU_SUB_ONE: "sub1", ALU_PASS: "pas
 # 5. The quotient is written into entry QUOTIENT_ENTRY, from which the result
 #    port reads it. The first micro-op that writes that entry again waits
 #    until the quotient has been taken.
+
 
 
 # ============================================================================
@@ -801,19 +821,69 @@ def summary(table):
     return kinds
 
 
+def clog2(value):
+    return (value - 1).bit_length()
+
+
+def evaluate(expression, values):
+    # An integer expression of SystemVerilog, or None where it is not one
+    expression = expression.strip().replace("$clog2", "clog2").replace("/", "//")
+    if re.search(r"[^\w\s+\-*/()]", expression):
+        return None
+    try:
+        return eval(expression, {"__builtins__": {}, "clog2": clog2}, dict(values))
+    except (NameError, SyntaxError, TypeError, ZeroDivisionError):
+        return None
+
+
+def integer_parameters(text, overrides):
+    # Integer parameters and localparams of one module, in declaration order.
+    # The overrides are the values that the instantiating module passes.
+    values = {}
+    for kind, name, expression in re.findall(r"\b(parameter|localparam)\s+int\s+(\w+)\s*=\s*([^;,\n]+)", text):
+        if kind == "parameter" and name in overrides:
+            values[name] = overrides[name]
+        elif evaluate(expression, values) is not None:
+            values[name] = evaluate(expression, values)
+    return values
+
+
+def instance_overrides(text, module, values):
+    # Parameter values that the lane passes to one of its submodules
+    found = re.search(r"\b%s\s*#\s*\((.*?)\)\s*u_\w+\s*\(" % module, text, re.S)
+    if found is None:
+        return {}
+    passed = {}
+    for name, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", found.group(1)):
+        passed[name] = evaluate(expression, values)
+    return passed
+
+
 def rtl_mismatches():
-    # Schedule constants that the sequencer and the lane top state by hand.
-    expected = [
-        (SEQ_PATH, "SLOTS", PRODUCTS),
-        (SEQ_PATH, "STEPS", STEPS),
-        (SEQ_PATH, "STEP_CYCLES", STEP_CYCLES),
-        (LANE_PATH, "READ_LATENCY", READ_LATENCY),
-    ]
+    # Schedule constants that the sequencer, the multiplier and the lane top
+    # derive from WORD_BITS, elaborated for every accepted width.
+    lane_text = LANE_PATH.read_text()
+    seq_text = SEQ_PATH.read_text()
+    mont_text = MONT_PATH.read_text()
     problems = []
-    for path, name, number in expected:
-        found = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, path.read_text())
-        if found is None or int(found.group(1)) != number:
-            problems.append("%s: %s is not %d" % (path.name, name, number))
+    for bits in ACCEPTED_WORD_BITS:
+        set_word_bits(bits)
+        lane = integer_parameters(lane_text, {"WORD_BITS": bits})
+        seq = integer_parameters(seq_text, instance_overrides(lane_text, "lane_seq", lane))
+        mont = integer_parameters(mont_text, instance_overrides(lane_text, "lane_mont", lane))
+        expected = [
+            (LANE_PATH, lane, "READ_LATENCY", READ_LATENCY),
+            (SEQ_PATH, seq, "READ_LATENCY", READ_LATENCY),
+            (SEQ_PATH, seq, "SLOTS", PRODUCTS),
+            (SEQ_PATH, seq, "STEPS", STEPS),
+            (SEQ_PATH, seq, "STEP_CYCLES", STEP_CYCLES),
+            (MONT_PATH, mont, "PERIOD", SLOT_CYCLES),
+        ]
+        for path, values, name, number in expected:
+            if values.get(name) != number:
+                problems.append("%s: %s is %s, not %d, in a lane of WORD_BITS = %d" %
+                                (path.name, name, values.get(name), number, bits))
+    set_word_bits(TABLE_WORD_BITS)
     return problems
 
 
@@ -837,14 +907,26 @@ def main():
     except ScheduleError as error:
         print("schedule: %s" % error, file=sys.stderr)
         return 1
-
-    # The executor runs the table with value tags and fails on any hazard
-    import executor
-    fault = executor.verify(table)
-    if fault is not None:
-        print("schedule: hazard: %s" % fault, file=sys.stderr)
-        return 1
     text = rom_text(table)
+
+    # At every accepted width the generator must give the same table, and the
+    # executor runs it with value tags and fails on any hazard
+    import executor
+    for bits in ACCEPTED_WORD_BITS:
+        set_word_bits(bits)
+        try:
+            same = rom_text(build_table()[0]) == text
+        except ScheduleError as error:
+            print("schedule: WORD_BITS = %d: %s" % (bits, error), file=sys.stderr)
+            return 1
+        if not same:
+            print("schedule: WORD_BITS = %d gives another table" % bits, file=sys.stderr)
+            return 1
+        fault = executor.verify(table)
+        if fault is not None:
+            print("schedule: WORD_BITS = %d: hazard: %s" % (bits, fault), file=sys.stderr)
+            return 1
+    set_word_bits(TABLE_WORD_BITS)
 
     if args.table:
         sys.stdout.write(table_text(table))

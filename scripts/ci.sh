@@ -34,6 +34,8 @@ checks() {
     step chains-bad     make check-chains-bad
     step scan-input-bad make check-scan-inputs-bad
     step reset-x        bash tb/reset_x/run.sh
+    step lane-width16   bash tb/lane/run_width.sh
+    step unit-benches   bash tb/unit/run.sh
     step cluster-synth  make cluster-synth
     step cluster-early  signoff run signoff/qev_cluster.toml --early build/qev_cluster/1_synth.v
 }
@@ -53,4 +55,4 @@ wait
 passed=$(cat "$logs"/*.result | grep -c "^PASS")
 failed=$(cat "$logs"/*.result | grep -c "^FAIL")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]

@@ -124,7 +124,8 @@ reason = "trst_n resets the TAP directly and TMS is held high while it rises, so
 # Resets into their synchronizers
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "hresetn", "trst_n"]
+from   = ["rst_n", "hresetn"]
+to     = ["u_resets.u_core_sync.*", "u_resets.u_fabric_sync.*"]
 reason = "each reset asserts asynchronously and is released through a two-stage synchronizer"
 
 [[crossing]]

@@ -102,7 +102,10 @@ module clu_ahb (
     end
   end
 
-  assign hreadyout = ~phase_valid | complete;
+  // The reset pin itself drives hreadyout high, from the assertion of
+  // hresetn on and before any hclk edge, as AHB-Lite asks of a slave in
+  // reset. The registers behind it clear only on the edges that follow.
+  assign hreadyout = ~phase_valid | complete | ~hresetn;
 
   // ==========================================================================
   // Bridge request

@@ -5,7 +5,6 @@
 module clu_bridge (
   input  logic        hclk,
   input  logic        fabric_rst_n,
-  input  logic        hresetn,
   input  logic        core_available,
   input  logic        bus_request,
   input  logic        bus_write,
@@ -16,8 +15,8 @@ module clu_bridge (
   output logic [31:0] bus_rdata,
 
   input  logic        clk,
+  input  logic        bist_rst_n,
   input  logic        core_rst_n,
-  input  logic        rst_n,
   input  logic        fabric_available,
   output logic        core_req_valid,
   output logic        core_req_write,
@@ -30,8 +29,10 @@ module clu_bridge (
 
   logic        request;
   logic        request_sync;
+  logic        withdrawn_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
+  logic        released_sync;
   logic        core_rsp_error_held;
 
   // ==========================================================================
@@ -74,21 +75,28 @@ module clu_bridge (
   // Synchronizers
   // ==========================================================================
 
-  // Each is cleared by the reset pin of the domain that drives it, so it
-  // always holds a delayed copy of its source.
+  // Each is cleared by the synchronized reset of the domain it is clocked
+  // in, so a reset of the other domain reaches it only through its two
+  // stages. Both carry the inverted handshake, so a cleared copy reads as a
+  // request or an acknowledge still open and the side that left reset waits
+  // for the other side's true level before it acts on the handshake.
   cell_sync2 u_request_sync (
     .clk   (clk),
-    .rst_n (hresetn),
-    .d     (request),
-    .q     (request_sync)
+    .rst_n (bist_rst_n),
+    .d     (~request),
+    .q     (withdrawn_sync)
   );
+
+  assign request_sync = ~withdrawn_sync;
 
   cell_sync2 u_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
-    .d     (acknowledge),
-    .q     (acknowledge_sync)
+    .rst_n (fabric_rst_n),
+    .d     (~acknowledge),
+    .q     (released_sync)
   );
+
+  assign acknowledge_sync = ~released_sync;
 
   // ==========================================================================
   // Core side
@@ -108,9 +116,9 @@ module clu_bridge (
   assign present = request_sync & fabric_available;
 
   // After a core reset the side first waits for request low, because the
-  // fabric has already answered a request that was open with ERROR. A
-  // request that the fabric withdraws while the core works on it is
-  // completed here without an acknowledge.
+  // fabric answers a request that was open with ERROR. A request that the
+  // fabric withdraws while the core works on it is completed here without
+  // an acknowledge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_state     <= CORE_RELEASE;

@@ -5,9 +5,9 @@
 module clu_mbist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        trst_n,
   input  logic        mbist_run,
 
+  output logic        mbist_request,
   output logic        mbist_mode,
   output logic        lane_bist_clear,
 
@@ -48,9 +48,11 @@ module clu_mbist (
   logic run_sync;
   logic start;
 
+  // Cleared by the core clock's own reset, so trst_n stops a run only
+  // through the two stages, after it has cleared MBIST_RUN
   cell_sync2 u_run_sync (
     .clk   (clk),
-    .rst_n (trst_n),
+    .rst_n (rst_n),
     .d     (mbist_run),
     .q     (run_sync)
   );
@@ -63,7 +65,8 @@ module clu_mbist (
     end
   end
 
-  assign start = run_sync & ~mbist_mode;
+  assign start         = run_sync & ~mbist_mode;
+  assign mbist_request = run_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

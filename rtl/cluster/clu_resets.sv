@@ -8,6 +8,7 @@ module clu_resets (
   input  logic rst_n,
   input  logic hresetn,
   input  logic test_mode,
+  input  logic mbist_request,
   input  logic mbist_mode,
   output logic bist_rst_n,
   output logic core_rst_n,
@@ -44,11 +45,14 @@ module clu_resets (
   // Both assert with bist_rst_n at once and release on the clock. Registered
   // alone, they held their power-up value for up to two cycles while the chip
   // reset was already asserted, so a lane could run from a random state.
+  // The core waits for the lane stages, by which time the MBIST request has
+  // passed its own synchronizer, so a core reset that ends with MBIST_RUN at
+  // 1 never releases the core before MBIST takes it again.
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       core_rst_n <= 1'b0;
     end else begin
-      core_rst_n <= ~mbist_mode;
+      core_rst_n <= lane_rst_n & ~mbist_request & ~mbist_mode;
     end
   end
 
@@ -66,19 +70,25 @@ module clu_resets (
   // Reset state into the other domain
   // ==========================================================================
 
-  // Each copy is cleared by its source domain's reset pin, so the other
-  // domain sees an assertion at once and a release only after the source
-  // register has left reset.
+  // Each copy is cleared by the synchronized reset of the domain it is
+  // clocked in, so the other domain sees an assertion and a release only
+  // through its two stages. The core state travels inverted, so a copy that
+  // a fabric reset clears reads as a core that is available. The bridge then
+  // waits for its acknowledge copy, cleared with it, before it acts.
+  logic core_down_sync;
+
   cell_sync2 u_core_state_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
-    .d     (core_rst_n),
-    .q     (core_available)
+    .rst_n (fabric_rst_n),
+    .d     (~core_rst_n),
+    .q     (core_down_sync)
   );
+
+  assign core_available = ~core_down_sync;
 
   cell_sync2 u_fabric_state_sync (
     .clk   (clk),
-    .rst_n (hresetn),
+    .rst_n (bist_rst_n),
     .d     (fabric_rst_n),
     .q     (fabric_available)
   );

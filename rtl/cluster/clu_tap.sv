@@ -11,7 +11,6 @@ module clu_tap #(
   input  logic        tdi,
   output logic        tdo,
 
-  input  logic        rst_n,
   output logic        test_mode,
   output logic        mbist_run,
   input  logic        mbist_running,
@@ -119,16 +118,18 @@ module clu_tap #(
   logic running_sync;
   logic done_sync;
 
+  // Cleared by trst_n, the reset of the test clock, so a core reset reaches
+  // the status only through the two stages
   cell_sync2 u_running_sync (
     .clk   (tck),
-    .rst_n (rst_n),
+    .rst_n (trst_n),
     .d     (mbist_running),
     .q     (running_sync)
   );
 
   cell_sync2 u_done_sync (
     .clk   (tck),
-    .rst_n (rst_n),
+    .rst_n (trst_n),
     .d     (mbist_done),
     .q     (done_sync)
   );

@@ -20,8 +20,8 @@ module qev_cluster #(
 
   input  logic         hclk,
   /* verilator lint_off SYNCASYNCNET */
-  // hresetn clears the synchronizers asynchronously and the AHB-Lite
-  // address-phase register synchronously
+  // hresetn clears its reset synchronizer asynchronously and the AHB-Lite
+  // address-phase register synchronously, and holds hreadyout high
   input  logic         hresetn,
   /* verilator lint_on SYNCASYNCNET */
   input  logic         hsel,
@@ -61,6 +61,7 @@ module qev_cluster #(
   logic core_clk;
   logic fabric_clk;
   logic test_mode;
+  logic mbist_request;
   logic mbist_mode;
   logic bist_rst_n;
   logic core_rst_n;
@@ -84,6 +85,7 @@ module qev_cluster #(
     .rst_n            (rst_n),
     .hresetn          (hresetn),
     .test_mode        (test_mode),
+    .mbist_request    (mbist_request),
     .mbist_mode       (mbist_mode),
     .bist_rst_n       (bist_rst_n),
     .core_rst_n       (core_rst_n),
@@ -138,7 +140,6 @@ module qev_cluster #(
   clu_bridge u_bridge (
     .hclk             (fabric_clk),
     .fabric_rst_n     (fabric_rst_n),
-    .hresetn          (hresetn),
     .core_available   (core_available),
     .bus_request      (bus_request),
     .bus_write        (bus_write),
@@ -148,8 +149,8 @@ module qev_cluster #(
     .bus_error        (bus_error),
     .bus_rdata        (bus_rdata),
     .clk              (core_clk),
+    .bist_rst_n       (bist_rst_n),
     .core_rst_n       (core_rst_n),
-    .rst_n            (rst_n),
     .fabric_available (fabric_available),
     .core_req_valid   (core_req_valid),
     .core_req_write   (core_req_write),
@@ -233,8 +234,8 @@ module qev_cluster #(
   clu_mbist u_mbist (
     .clk             (core_clk),
     .rst_n           (bist_rst_n),
-    .trst_n          (trst_n),
     .mbist_run       (mbist_run),
+    .mbist_request   (mbist_request),
     .mbist_mode      (mbist_mode),
     .lane_bist_clear (lane_bist_clear),
     .m64_ce          (m64_ce),
@@ -267,7 +268,6 @@ module qev_cluster #(
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
-    .rst_n         (rst_n),
     .test_mode     (test_mode),
     .mbist_run     (mbist_run),
     .mbist_running (mbist_running),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lane_seq #(
-  parameter int READ_LATENCY = 3
+  parameter int READ_LATENCY = 3,
+  parameter int WORD_BITS    = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -57,7 +58,13 @@ module lane_seq #(
 
   localparam int SLOTS       = 26;
   localparam int STEPS       = 8;
-  localparam int STEP_CYCLES = 18;
+
+  // A step is one eighth of the product slot, 2s^2 + 2s cycles with s words
+  // of WORD_BITS bits: 18 cycles at WORD_BITS = 32, 68 at WORD_BITS = 16
+  localparam int WORDS       = 256 / WORD_BITS;
+  localparam int SLOT_CYCLES = 2 * WORDS * WORDS + 2 * WORDS;
+  localparam int STEP_CYCLES = SLOT_CYCLES / STEPS;
+  localparam int WAIT_BITS   = $clog2(STEP_CYCLES);
 
   localparam logic [1:0] KIND_PRODUCT = 2'd1;
   localparam logic [1:0] KIND_ADDER   = 2'd2;
@@ -110,7 +117,7 @@ module lane_seq #(
   logic       next_bank;
   logic [4:0] slot;
   logic [2:0] step;
-  logic [4:0] wait_count;
+  logic [WAIT_BITS-1:0] wait_count;
 
   logic       request_cycle;
   logic       step_end;
@@ -135,7 +142,7 @@ module lane_seq #(
   assign request       = request_cycle && op_enable && !stall;
   assign advance       = running && !stall;
 
-  assign step_end      = wait_count == 5'(STEP_CYCLES - 1);
+  assign step_end      = wait_count == WAIT_BITS'(STEP_CYCLES - 1);
   assign period_end    = step_end && step == 3'(STEPS - 1) && slot == 5'(SLOTS - 1);
   // The quotient add is the last micro-op of a tail, so a drain pass ends there
   assign drain_end     = request && !head_enable && op.emit;

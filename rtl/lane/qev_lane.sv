@@ -225,7 +225,8 @@ module qev_lane #(
   logic [255:0] sum;
 
   lane_seq #(
-    .READ_LATENCY (READ_LATENCY)
+    .READ_LATENCY (READ_LATENCY),
+    .WORD_BITS    (WORD_BITS)
   ) u_seq (
     .clk            (clk),
     .rst_n          (func_rst_n),

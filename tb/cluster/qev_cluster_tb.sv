@@ -731,6 +731,20 @@ module qev_cluster_tb;
     end
   end
 
+  // A slave in reset drives hreadyout high, from the fall of hresetn on
+  always @(posedge hclk) begin
+    if (checks_enabled && !hresetn && hreadyout !== 1'b1)
+      fail($sformatf("hresetn low at an hclk edge with hreadyout %b", hreadyout));
+  end
+
+  always @(negedge hresetn) begin
+    if (checks_enabled) begin
+      #0.001;
+      if (hreadyout !== 1'b1)
+        fail($sformatf("1 ps after hresetn fell: hreadyout %b", hreadyout));
+    end
+  end
+
   // ==========================================================================
   // AHB-Lite master and bus
   // ==========================================================================
@@ -1113,6 +1127,9 @@ module qev_cluster_tb;
     trst_n = 1'b0;
     column_abandon();
     result_abandon();
+    #0.001;
+    if (hreadyout !== 1'b1)
+      fail($sformatf("1 ps into the power-on reset: hreadyout %b", hreadyout));
     #(length_ns);
     if (release_tap)
       trst_n = 1'b1;
@@ -1840,6 +1857,26 @@ module qev_cluster_tb;
     bit core_down;
     real offset;
     int reset_fall_hclk;
+
+    // hreadyout rises with hresetn while a read waits on the core, before
+    // any hclk edge, and stays high while hresetn is low (port monitors)
+    note("resets: hresetn 500 ps after an hclk edge while a STATUS read waits");
+    fork
+      begin
+        ahb_single(0, bus_address(ADDR_STATUS), 32'h0, 3'd2, rdata, error, cycles, completed);
+        if (!ahb_aborted)
+          fail("STATUS read not cut by hresetn");
+      end
+      begin
+        do
+          @(posedge hclk);
+        while (!(data_owner == TARGET_DUT && !hreadyout));
+        #0.5;
+        hresetn = 1'b0;
+      end
+    join
+    #(RESET_MIN_NS);
+    fabric_first_access();
 
     // Jobs of one point per lane read constants 0 to 23
     load_constants(SET_A, 24, 0);

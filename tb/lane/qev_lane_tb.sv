@@ -7,13 +7,23 @@ module qev_lane_tb;
   // ==========================================================================
   // Sizes and limits
   // ==========================================================================
+  // The lane is built at its planned word width unless the bench build
+  // defines LANE_WORD_BITS, as the run at the accepted width of 16 does
+`ifdef LANE_WORD_BITS
+  localparam int WORD_BITS       = `LANE_WORD_BITS;
+`else
+  localparam int WORD_BITS       = 32;
+`endif
+  localparam int WORDS           = 256 / WORD_BITS;
+
   localparam int POINT_WORDS     = 24;
   localparam int USED_WORDS      = 21;
   localparam int CONSTANT_WORDS  = 64;
   localparam int USED_CONSTANTS  = 44;
   localparam int PRODUCTS        = 26;
-  localparam int PRODUCT_CYCLES  = 144;
-  localparam int IDLE_START      = 158;   // last word into an idle lane to first product strobe
+  localparam int PRODUCT_CYCLES  = 2 * WORDS * WORDS + 2 * WORDS;
+  localparam int IDLE_START      = PRODUCT_CYCLES + 14;         // last word into an idle lane to first product strobe
+  localparam int QUOTIENT_DELAY  = WORD_BITS == 16 ? 65 : 40;   // last product strobe to quotient, at most
   localparam int POINTS_A        = 64;
   localparam int POINTS_B        = 16;
   localparam int POINTS_C        = 8;
@@ -117,7 +127,13 @@ module qev_lane_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
+`ifdef LANE_WORD_BITS
+  qev_lane #(
+    .WORD_BITS (WORD_BITS)
+  ) dut (
+`else
   qev_lane dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .lane_id       (lane_id),
@@ -428,6 +444,7 @@ module qev_lane_tb;
   bit          west_taken;
   int unsigned reset_age;
   int unsigned last_word_cycle;
+  int unsigned own_result_cycle;
   int          word_spacing;
 
   // Bank model of the dispatch rules: from reset the points fill bank 0 and
@@ -565,6 +582,7 @@ module qev_lane_tb;
     end
 
     if (own_match) begin
+      own_result_cycle = cycle;
       void'(own_queue.pop_front());
       model_release();
       credits++;
@@ -1301,10 +1319,47 @@ module qev_lane_tb;
   endtask
 
   // ==========================================================================
+  // Test: one point into an idle lane, timed
+  // ==========================================================================
+  task automatic run_single();
+    int unsigned first;
+    int unsigned last;
+    int          count;
+    send_constants(JOB_A, ORDER_UP, 1'b0);
+    send_point(JOB_A, 0, 0, USED_WORDS, 1'b0, -1, 0);
+    wait_drain(2 * PRODUCTS * PRODUCT_CYCLES);
+    check_phase_end("single");
+
+    if (idle_starts != 1)
+      fail("the point was not timed as a start into an idle lane");
+
+    // Every product one period after the one before
+    count = strobe_cycles.size() - phase_strobes;
+    if (count != PRODUCTS || phase_results != 1)
+      return;
+    first = strobe_cycles[phase_strobes];
+    last  = strobe_cycles[phase_strobes + PRODUCTS - 1];
+    for (int k = 1; k < PRODUCTS; k++)
+      if (strobe_cycles[phase_strobes + k] - strobe_cycles[phase_strobes + k - 1] != PRODUCT_CYCLES)
+        fail($sformatf("product strobe %0d comes %0d cycles after strobe %0d, not %0d", k + 1,
+                       strobe_cycles[phase_strobes + k] - strobe_cycles[phase_strobes + k - 1], k, PRODUCT_CYCLES));
+    if (own_result_cycle - last > QUOTIENT_DELAY)
+      fail($sformatf("quotient %0d cycles after the last product strobe, above %0d", own_result_cycle - last,
+                     QUOTIENT_DELAY));
+
+    $display("single: WORD_BITS %0d, %0d product strobes, %0d cycles apart on average, %0d cycles per point",
+             WORD_BITS, count, (last - first) / (PRODUCTS - 1), PRODUCTS * ((last - first) / (PRODUCTS - 1)));
+    $display("single: first product strobe %0d cycles after the last word, quotient %0d cycles after the last strobe and %0d after the last word",
+             first - last_word_cycle, own_result_cycle - last, own_result_cycle - last_word_cycle);
+    $display("single: quotient %h", expected_a[0]);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin : run
     int position;
+    int power_on_cycles;
 
     // Options
     period_ns   = 1.176;
@@ -1344,6 +1399,7 @@ module qev_lane_tb;
     west_ready_wait   = 0;
     reset_age         = 0;
     last_word_cycle   = 0;
+    own_result_cycle  = 0;
     word_spacing      = 0;
     idle_starts       = 0;
     overlap_words     = 0;
@@ -1359,8 +1415,10 @@ module qev_lane_tb;
     west_percent      = 0;
     clear_scoreboard();
 
+    power_on_cycles = 2 * RESET_CYCLES + 3;
     case (test)
       "workload":     begin lane_id = 2'd1; cycle_limit = 10000 + points * 5000; end
+      "single":       begin lane_id = 2'd3; cycle_limit = 4 * PRODUCTS * PRODUCT_CYCLES; power_on_cycles = 8; end
       "banks":        begin lane_id = 2'd2; cycle_limit = 160000; end
       "backpressure": begin lane_id = 2'd3; cycle_limit = 110000; end
       "bist":         begin lane_id = 2'd2; cycle_limit = 30000; end
@@ -1412,9 +1470,9 @@ module qev_lane_tb;
     drive_cycle(1'b0, 2'd0, 7'd0, 6'd0, 1'b0, '0);
     drive_cycle(1'b0, 2'd0, 7'd0, 6'd0, 1'b0, '0);
     armed = 1;
-    apply_reset(2 * RESET_CYCLES);
+    apply_reset(power_on_cycles - 3);
 
-    $display("test=%s lane_id %0d period %0.3f ns", test, lane_id, period_ns);
+    $display("test=%s lane_id %0d WORD_BITS %0d period %0.3f ns", test, lane_id, WORD_BITS, period_ns);
     case (test)
       "workload":     run_workload();
       "banks":        run_banks();
@@ -1422,6 +1480,7 @@ module qev_lane_tb;
       "bist":         run_bist();
       "reset":        run_reset();
       "corners":      run_corners();
+      "single":       run_single();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -124,6 +124,16 @@ module reset_x_tb;
     rst_n = 1'b1;
   end
 
+  // The reset pins drive the handshake outputs before any clock edge
+  initial begin
+    #0.1;
+    if (hreadyout !== 1'b1 || col_ready !== 1'b0 || res_valid !== 1'b0) begin
+      $display("%0.3f ns  before the first clock edge hreadyout is %b, col_ready %b, res_valid %b",
+               $realtime, hreadyout, col_ready, res_valid);
+      unknown_count++;
+    end
+  end
+
   // Judged from the release of the last reset on, at every clock edge
   initial begin
     wait (rst_n && hresetn && trst_n);

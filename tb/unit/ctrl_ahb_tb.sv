@@ -10,6 +10,7 @@ module ctrl_ahb_tb;
   localparam realtime HCLK_HALF = 1.0ns;
   localparam realtime RESET_LOW = 40ns;
   localparam int      WORDS     = 16;
+  localparam int      HANG_CYCLES = 1000;
 
   // ==========================================================================
   // Clocks, resets and the units under test
@@ -63,6 +64,7 @@ module ctrl_ahb_tb;
     .rst_n            (rst_n),
     .hresetn          (hresetn),
     .test_mode        (1'b0),
+    .mbist_request    (mbist_mode),
     .mbist_mode       (mbist_mode),
     .bist_rst_n       (bist_rst_n),
     .core_rst_n       (core_rst_n),
@@ -98,7 +100,6 @@ module ctrl_ahb_tb;
   clu_bridge u_bridge (
     .hclk             (hclk),
     .fabric_rst_n     (fabric_rst_n),
-    .hresetn          (hresetn),
     .core_available   (core_available),
     .bus_request      (bus_request),
     .bus_write        (bus_write),
@@ -108,8 +109,8 @@ module ctrl_ahb_tb;
     .bus_error        (bus_error),
     .bus_rdata        (bus_rdata),
     .clk              (clk),
+    .bist_rst_n       (bist_rst_n),
     .core_rst_n       (core_rst_n),
-    .rst_n            (rst_n),
     .fabric_available (fabric_available),
     .core_req_valid   (core_req_valid),
     .core_req_write   (core_req_write),
@@ -191,7 +192,8 @@ module ctrl_ahb_tb;
   // One transfer: inputs change at the falling edge, so each falling edge
   // sees what the next rising edge samples. A transfer that follows another
   // at once puts its address phase into the last cycle of the one before.
-  // A fabric reset abandons it.
+  // A fabric reset abandons it, and so does a slave that has not answered
+  // after HANG_CYCLES.
   task automatic access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                         input logic [2:0] size = 3'd2);
     logic error_first;
@@ -205,8 +207,17 @@ module ctrl_ahb_tb;
     hwrite   = write;
     haddr    = addr;
     hsize    = size;
+    last_cycles = 0;
     while (!hreadyout) begin
       @(negedge hclk);
+      last_cycles++;
+      if (last_cycles > HANG_CYCLES) begin
+        fail($sformatf("address phase of %h held for %0d hclk cycles", addr, HANG_CYCLES));
+        hsel         = 1'b0;
+        transfer     = 1'b0;
+        last_aborted = 1'b1;
+        return;
+      end
     end
     @(negedge hclk);
     hsel     = 1'b0;
@@ -215,6 +226,11 @@ module ctrl_ahb_tb;
     last_cycles = 1;
     while (!hreadyout) begin
       if (!hresetn) begin
+        last_aborted = 1'b1;
+        return;
+      end
+      if (last_cycles > HANG_CYCLES) begin
+        fail($sformatf("access to %h not answered after %0d hclk cycles", addr, HANG_CYCLES));
         last_aborted = 1'b1;
         return;
       end
@@ -252,7 +268,7 @@ module ctrl_ahb_tb;
     access(write, addr, 32'hdead_0000, size);
     if (!last_error) fail($sformatf("%s answered OKAY", what));
     if (last_cycles > max_cycles) fail($sformatf("%s took %0d data-phase cycles", what, last_cycles));
-    if (max_cycles <= 3 && requests != requests_before) fail($sformatf("%s reached the core", what));
+    if (max_cycles <= 5 && requests != requests_before) fail($sformatf("%s reached the core", what));
   endtask
 
   // A write answered ERROR because of a core reset must not be performed
@@ -290,6 +306,58 @@ module ctrl_ahb_tb;
     @(negedge clk);
     rst_n = 1'b1;
   endtask
+
+  // ==========================================================================
+  // Flops that take a change inside their window
+  // ==========================================================================
+
+  // Zero-delay simulation gives every flop of one edge the same side of a
+  // change that comes within its setup or hold window. In silicon each flop
+  // can take either side. A handshake copy that changes off its own clock's
+  // edges, within WINDOW after one, is answered here by one flop of its load
+  // taking the other side at that edge, until the next edge. Copies that
+  // change only on their clock's edges never start this.
+  localparam realtime WINDOW = 0.05ns;
+
+  typedef enum int {SPLIT_NONE, SPLIT_REQUEST, SPLIT_HRESP, SPLIT_HRDATA} split_t;
+
+  split_t      split_mode = SPLIT_NONE;
+  int          splits     = 0;
+  realtime     clk_edge   = 0;
+  realtime     hclk_edge  = 0;
+  logic [31:0] hrdata_before;
+
+  always @(posedge clk) clk_edge = $realtime;
+  always @(posedge hclk) hclk_edge = $realtime;
+  always @(negedge hclk) hrdata_before = hrdata;
+
+  // CORE_IDLE to CORE_WAIT taken, the request strobe lost
+  always @(u_bridge.present) begin
+    if (split_mode == SPLIT_REQUEST && $realtime != clk_edge && $realtime - clk_edge <= WINDOW
+        && u_bridge.core_state == 2'd2 && core_req_valid) begin
+      splits++;
+      force u_bridge.core_req_valid = 1'b0;
+      @(posedge clk);
+      release u_bridge.core_req_valid;
+    end
+  end
+
+  // OKAY completion taken, with hresp or the read data from the other side
+  always @(core_available or u_bridge.acknowledge_sync) begin
+    if ((split_mode == SPLIT_HRESP || split_mode == SPLIT_HRDATA) && $realtime != hclk_edge
+        && $realtime - hclk_edge <= WINDOW && u_ahb.complete && !hresp) begin
+      splits++;
+      if (split_mode == SPLIT_HRESP) begin
+        force u_ahb.hresp = 1'b1;
+        @(posedge hclk);
+        release u_ahb.hresp;
+      end else begin
+        force u_ahb.hrdata = hrdata_before;
+        @(posedge hclk);
+        release u_ahb.hrdata;
+      end
+    end
+  end
 
   // ==========================================================================
   // Tests
@@ -361,9 +429,10 @@ module ctrl_ahb_tb;
     $display("error responses: done");
 
     // Core reset and MBIST, the first with the reset falling in the
-    // address phase
+    // address phase, which reaches the slave through the two stages of the
+    // core state copy
     fork
-      expect_error(1'b0, 12'h000, 3'd2, 3, "read with the core reset in its address phase");
+      expect_error(1'b0, 12'h000, 3'd2, 5, "read with the core reset in its address phase");
       begin
         @(negedge hclk);
         rst_n = 1'b0;
@@ -440,7 +509,10 @@ module ctrl_ahb_tb;
     $display("fabric reset across crossings: done");
 
     // Resets far below their minimum length still leave the handshake
-    // consistent, which shows how much margin the minimum holds
+    // consistent, which shows how much margin the minimum holds. A core
+    // reset must still last about one hclk period: a shorter one can end
+    // before its copy in hclk has told the slave, which then issues a
+    // request that the core performs and answers it with ERROR.
     for (int step = 0; step < 200; step++) begin
       word = $urandom_range(0, WORDS - 1);
       value++;
@@ -470,7 +542,7 @@ module ctrl_ahb_tb;
         begin
           #(0.25ns * step + 1ns);
           rst_n = 1'b0;
-          #(0.3ns + 0.4ns * (step % 4));
+          #(2.0ns + 0.4ns * (step % 4));
           rst_n = 1'b1;
           pulse_over = 1'b1;
         end
@@ -516,6 +588,60 @@ module ctrl_ahb_tb;
       check_all_registers();
     end
     $display("both resets: done");
+
+    // rst_n alone 1 ps after the hclk edge at which the acknowledge
+    // completes a read: OKAY with the register's value, or ERROR in two
+    // cycles
+    for (int trial = 0; trial < 16; trial++) begin
+      int other;
+      split_mode = (trial % 2 == 0) ? SPLIT_HRESP : SPLIT_HRDATA;
+      word  = $urandom_range(0, WORDS - 1);
+      other = (word + $urandom_range(1, WORDS - 1)) % WORDS;
+      read_check(12'(4 * other), model[other]);
+      fork
+        access(1'b0, 12'(4 * word), '0);
+        begin
+          do @(negedge hclk); while (!((u_ahb.start || u_ahb.waiting) && bus_done && !bus_error));
+          @(posedge hclk);
+          #1ps;
+          rst_n = 1'b0;
+        end
+      join
+      if (!last_aborted && !last_error && last_rdata !== model[word]) begin
+        fail($sformatf("read of %h cut by rst_n answered OKAY with %h, expected %h",
+                       12'(4 * word), last_rdata, model[word]));
+      end
+      split_mode = SPLIT_NONE;
+      #(RESET_LOW);
+      release_core();
+      repeat (6) @(negedge hclk);
+    end
+    check_all_registers();
+    $display("rst_n at the edge that completes a read: done, %0d flops split", splits);
+
+    // hresetn alone 1 ps after the clk edge at which the core side takes a
+    // read, then the first transfer after the release and every register
+    split_mode = SPLIT_REQUEST;
+    for (int trial = 0; trial < 8; trial++) begin
+      word = $urandom_range(0, WORDS - 1);
+      fork
+        access(1'b0, 12'(4 * word), '0);
+        begin
+          do @(negedge clk); while (!(u_bridge.present && u_bridge.core_state == 2'd1));
+          @(posedge clk);
+          #1ps;
+          hresetn = 1'b0;
+        end
+      join
+      hsel     = 1'b0;
+      transfer = 1'b0;
+      #(RESET_LOW);
+      release_fabric();
+      first_cycle_transfer();
+    end
+    split_mode = SPLIT_NONE;
+    check_all_registers();
+    $display("hresetn at the edge that takes a request: done, %0d flops split in all", splits);
 
     if (errors == 0 && requests > 0) begin
       $display("requests to the core %0d", requests);

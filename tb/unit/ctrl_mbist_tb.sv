@@ -12,12 +12,12 @@ module ctrl_mbist_tb;
   logic hclk    = 1'b0;
   logic rst_n   = 1'b0;
   logic hresetn = 1'b0;
-  logic trst_n  = 1'b0;
   logic mbist_run = 1'b0;
 
   always #0.588ns clk  = !clk;
   always #1.0ns   hclk = !hclk;
 
+  logic        mbist_request;
   logic        mbist_mode;
   logic        lane_bist_clear;
   logic        m64_ce;
@@ -54,6 +54,7 @@ module ctrl_mbist_tb;
     .rst_n            (rst_n),
     .hresetn          (hresetn),
     .test_mode        (1'b0),
+    .mbist_request    (mbist_request),
     .mbist_mode       (mbist_mode),
     .bist_rst_n       (bist_rst_n),
     .core_rst_n       (core_rst_n),
@@ -66,8 +67,8 @@ module ctrl_mbist_tb;
   clu_mbist dut (
     .clk             (clk),
     .rst_n           (bist_rst_n),
-    .trst_n          (trst_n),
     .mbist_run       (mbist_run),
+    .mbist_request   (mbist_request),
     .mbist_mode      (mbist_mode),
     .lane_bist_clear (lane_bist_clear),
     .m64_ce          (m64_ce),
@@ -179,7 +180,7 @@ module ctrl_mbist_tb;
 
   always @(posedge clk) begin
     mode_held <= mbist_mode;
-    if (mbist_mode && !lane_rst_n) fail("lane reset asserted during MBIST");
+    if (mbist_mode && !lane_rst_n && bist_rst_n) fail("lane reset asserted during MBIST");
     if (mode_held && mbist_mode && core_rst_n) fail("core logic released during MBIST");
   end
 
@@ -215,6 +216,37 @@ module ctrl_mbist_tb;
     $display("%s: %0d cycles from MBIST_RUN to done", name, cycles);
   endtask
 
+  // A core reset with MBIST_RUN at 1 ends in a new run, and the core stays
+  // held from the reset on
+  task automatic core_reset_in_run(input string name, input bit finished);
+    int released = 0;
+    int waited   = 0;
+    #2.1ns;
+    mbist_run = 1'b1;
+    if (finished) begin
+      while (!mbist_done && waited < CYCLE_LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+    end else begin
+      repeat (1000) @(posedge clk);
+    end
+    #0.2ns;
+    rst_n = 1'b0;
+    #40ns;
+    rst_n = 1'b1;
+    repeat (40) begin
+      @(posedge clk);
+      if (core_rst_n) released++;
+    end
+    if (released != 0) fail($sformatf("%s: core released for %0d cycles", name, released));
+    if (!mbist_mode || !mbist_running) fail($sformatf("%s: no new run", name));
+    #2.1ns;
+    mbist_run = 1'b0;
+    repeat (10) @(posedge clk);
+    if (!core_rst_n || mbist_mode) fail($sformatf("%s: core not released after MBIST_RUN fell", name));
+  endtask
+
   task automatic stop();
     repeat (50) @(posedge clk);
     if (!mbist_done) fail("done not held while MBIST_RUN is 1");
@@ -236,7 +268,6 @@ module ctrl_mbist_tb;
     #40ns;
     rst_n   = 1'b1;
     hresetn = 1'b1;
-    trst_n  = 1'b1;
     repeat (10) @(posedge clk);
     if (mbist_mode || mbist_running || mbist_done || !core_rst_n || !lane_rst_n) fail("state after reset");
 
@@ -287,15 +318,19 @@ module ctrl_mbist_tb;
     repeat (6) @(posedge clk);
     if (mbist_running || mbist_mode || m64_ce || m256_ce) fail("run went on after MBIST_RUN fell");
 
-    // trst_n alone stops a run
+    // trst_n alone stops a run: it clears MBIST_RUN in the TAP at once,
+    // between clk edges, and the run stops through the two stages
     #2.1ns;
     mbist_run = 1'b1;
     repeat (1000) @(posedge clk);
-    trst_n    = 1'b0;
+    #0.3ns;
     mbist_run = 1'b0;
     repeat (6) @(posedge clk);
     if (mbist_running || mbist_mode) fail("run went on after trst_n");
-    trst_n = 1'b1;
+
+    // Core resets with MBIST_RUN at 1, in a run and after it has finished
+    core_reset_in_run("core reset in a run", 1'b0);
+    core_reset_in_run("core reset after a run", 1'b1);
 
     if (errors == 0) begin
       $display("BENCH PASS");

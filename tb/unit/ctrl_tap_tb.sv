@@ -13,7 +13,6 @@ module ctrl_tap_tb;
   logic        tms    = 1'b1;
   logic        tdi    = 1'b0;
   logic        tdo;
-  logic        rst_n  = 1'b0;
   logic        test_mode;
   logic        mbist_run;
   logic        mbist_running = 1'b0;
@@ -32,7 +31,6 @@ module ctrl_tap_tb;
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
-    .rst_n         (rst_n),
     .test_mode     (test_mode),
     .mbist_run     (mbist_run),
     .mbist_running (mbist_running),
@@ -110,7 +108,6 @@ module ctrl_tap_tb;
     // IDCODE from the first tck edge after trst_n rises, tms high during
     // the release and then 0, 1, 0, 0
     #35ns;
-    rst_n = 1'b1;
     @(posedge tck);
     #3ns;
     trst_n = 1'b1;
@@ -189,9 +186,28 @@ module ctrl_tap_tb;
     mbist_fail = 20'h8_0001;
     scan_dr(32'h0, 22, out);
     if (out[21:0] !== {1'b0, 1'b1, 20'h8_0001}) fail($sformatf("MBIST_STATUS when done read %h", out[21:0]));
-    rst_n = 1'b0;
+    // A core reset clears running and done in the core clock, and the
+    // status follows through the two stages before the next capture
+    mbist_done = 1'b0;
     scan_dr(32'h0, 22, out);
     if (out[21:0] !== 22'd0) fail($sformatf("MBIST_STATUS during core reset read %h", out[21:0]));
+
+    // trst_n clears the copies, which read 0 until two tck edges after
+    // its release
+    mbist_running = 1'b1;
+    repeat (3) step(1'b0, 1'b0);
+    #3ns;
+    trst_n = 1'b0;
+    tms    = 1'b1;
+    #1ns;
+    if (dut.running_sync !== 1'b0) fail("trst_n did not clear the running copy at once");
+    #40ns;
+    trst_n = 1'b1;
+    step(1'b0, 1'b0);
+    scan_ir(4'b0100, captured);
+    scan_dr(32'h0, 22, out);
+    if (out[21:0] !== {1'b1, 1'b0, 20'h0}) fail($sformatf("MBIST_STATUS after trst_n read %h", out[21:0]));
+    mbist_running = 1'b0;
 
     if (errors == 0) begin
       $display("BENCH PASS");
