@@ -165,3 +165,13 @@ cluster-cts-18,2026-12-29,7ef36a1,qev_cluster,clock tree,4.9,0,2.3,,,,"release 1
 cluster-grt-17,2026-12-29,7ef36a1,qev_cluster,global route,4.8,0,10.1,0,,,"release 1.2; 36 hold cells; report equal to cluster-grt-16"
 cluster-route-17,2026-12-29,7ef36a1,qev_cluster,detailed route,44.2,0,-9.1,,0,,"release 1.2"
 cluster-eco-23,2026-12-29,7ef36a1,qev_cluster,ECO and GDS,39.9,0,8.2,,0,3322.1,"release 1.2; first pass 57 hold cells, +54.3 ps before its rerouting and +38.5 ps after; test-mode pass 25 hold cells; last pass: slew over its limit at 2 pins repaired (4 nets, 1 buffer), u_stage lead buffers on earlier input nets; 1,491 hold cells; SIGNOFF PASS (29), --release SIGNOFF PASS (30, record 16 of 16); IR VDD 1.55% VSS 1.45%, 214.6 mW, clock edge 45.9 ps at TT; flat timing 48 of 48, +39.9 ps SS, +9.7 ps FF; SRAM lead 23.9 to 28.1 ps at SS, 22.0 to 26.0 ps at FF, flat"
+lane-place-13,2026-12-30,53bf2d6,qev_lane,placement,,,,,,,"port defects mended (sequencer follows WORD_BITS, no logic change at 32), from an empty build folder"
+lane-cts-16,2026-12-30,53bf2d6,qev_lane,clock tree,14.6,0,8.8,,,,"1,789 hold buffers; report equal to lane-cts-15"
+lane-grt-14,2026-12-30,53bf2d6,qev_lane,global route,-0.2,,14.1,0,,,"1,270 hold buffers; report equal to lane-grt-13"
+lane-route-13,2026-12-30,53bf2d6,qev_lane,detailed route,16.0,0,3.7,,0,,"report equal to lane-route-12"
+lane-eco-22,2026-12-30,53bf2d6,qev_lane,ECO and GDS,15.4,0,9.7,,0,7729.8,"110 and 18 hold buffers in the ECO, 3,187 in all, as in release 1.2; SIGNOFF PASS (28), --release SIGNOFF PASS (29); figures in runs/signoff.csv unchanged by --record"
+cluster-place-16,2026-12-30,53bf2d6,qev_cluster,detailed placement,,,,,,,"port defects mended: hreadyout held by hresetn, synchronizers cleared in their own domain, core held through a core reset with MBIST_RUN at 1; on the views of lane-eco-22"
+cluster-cts-19,2026-12-30,53bf2d6,qev_cluster,clock tree,0.6,0,2.2,,,,"1,316 hold cells after the stage (hold classes script)"
+cluster-grt-18,2026-12-30,53bf2d6,qev_cluster,global route,1.1,0,10.0,0,,,"28 hold cells"
+cluster-route-18,2026-12-30,53bf2d6,qev_cluster,detailed route,67.3,0,-15.3,,0,,"worst hold a scan input from a port"
+cluster-eco-24,2026-12-30,53bf2d6,qev_cluster,ECO and GDS,64.1,0,9.8,,0,,"flow figures; first pass 40 hold cells, +67.3 ps before and after its rerouting; test-mode pass 31; last pass two lead buffers sized, clock_lead_3 on an earlier input net, second run nothing to change; 1,415 hold cells; signoff run --record: every check that ended passed, drc unfinished when recorded; flat timing 48 of 48, +53.2 ps SS, +9.7 ps FF; top SRAM lead 22.4 to 27.6 ps at SS, 20.8 to 25.9 ps at FF, flat; runs/2026-12-30-port-defects.rst"

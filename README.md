@@ -14,7 +14,7 @@ cluster has 20 SRAM macros.
 ![Final lane](runs/img/qev_lane_final.png)
 
 The picture is rendered from the GDS of the final lane (`qev_lane`, run
-lane-eco-21, release 1.2, commit 7ef36a1) with KLayout, M1 to M6
+lane-eco-22, commit 53bf2d6) with KLayout, M1 to M6
 drawn: the four column-buffer macros upright in the corners (the kit's
 64x256 SRAM has no layout, so they are drawn as outlines from its LEF), the
 M5 and M6 power straps over the whole block, the dispatch and result pins on
@@ -23,7 +23,7 @@ the west and east edges and the clock pin at the middle of the south edge.
 ![Top](runs/img/qev_cluster_final.png)
 
 The second picture is rendered the same way from the GDS of the top
-(`qev_cluster`, run cluster-eco-23, release 1.2, commit 7ef36a1), M1
+(`qev_cluster`, run cluster-eco-24, commit 53bf2d6), M1
 to M9 drawn: the four lanes in a 2 x 2 array, the staging and constant SRAMs
 in the west strip, the result SRAM in the east strip, the AHB-Lite slave,
 MBIST, TAP and clock entry in the south strip, and the M8 and M9 supply
@@ -31,70 +31,60 @@ straps over the whole die.
 
 ## Status
 
-Release 1.2 is built from commit 7ef36a1 (`runs/2026-12-29-release-1.2.rst`):
-a fresh clone with an empty build folder ran `make -j2 -k signoff` to its
-end, and then `signoff run --release` on each level with its own output
-folder. Every stage of both levels ran at that commit (runs lane-place-12 to
-lane-eco-21 and cluster-place-15 to cluster-eco-23). The hand-off views were
-written from this run by `make handoff`.
+The current layout is that of commit 53bf2d6, which mends four defects at
+the ports in the RTL (`runs/2026-12-30-port-defects.rst`). An empty build
+folder ran `make -j2 -k signoff` at that commit, after the lane's stages
+(runs lane-place-13 to lane-eco-22 and cluster-place-16 to cluster-eco-24).
+It is not a release: `signoff run --release` passed on the lane and was not
+run to its end on the top.
 
-The lane is **signed off** (run lane-eco-21): its `signoff run` ends in
+The lane is **signed off** (run lane-eco-22): its `signoff run` ends in
 SIGNOFF PASS, 28 checks passed, and `signoff run --release` in SIGNOFF PASS,
-29 checks passed with `record` (15 of 15); setup +15.4 ps at SS, hold
-+9.7 ps at FF, every mode.
+29 checks passed; setup +15.4 ps at SS, hold +9.7 ps at FF, every mode.
+At `WORD_BITS` = 32 the sequencer's change leaves the lane's logic as it
+was, and every stage gave the figures of release 1.2.
 
-The top is **signed off** (run cluster-eco-23): its `signoff run` ends in
-SIGNOFF PASS, 29 checks passed, and `signoff run --release` in SIGNOFF PASS, 30 checks
-passed with `record` (16 of 16), among them `slack` in every mode and corner
-(setup +39.9 ps, hold +8.2 ps), `clocks`, `electrical`, `ir` (VDD 1.55%,
-VSS 1.45%), `drc`, `lvs`, `levels`, `equiv`, `gatesim`, `bench` and
-`mutants`.
+The top (run cluster-eco-24) has no verdict yet at this commit: its
+`signoff run --record` had passed every check that had ended (29 of them,
+among them `slack` in every mode and corner, `crossings`, `electrical`,
+`ir`, `clocks`, `lvs`, `equiv`, `gatesim`, `bench`, `mutants` and
+`routing`) while `drc` was still running when this was written, so the top
+is not signed off at commit 53bf2d6. Its flow ended at setup +64.1 ps at
+SS and hold +9.8 ps at FF.
 
-The own checks of the final layouts pass but one: the scan-input proof, the
-chain checks and the scan shift of every chain (8,648 bits in the lane,
-37,520 at the top), flat timing in every mode at SS and FF (48 of 48 items,
-setup +39.9 ps at SS, hold +9.7 ps at FF), the layout figures (lane
-utilization 52.4%, SLVT 4.1% of the lane's cells and 4.2% of the top's),
-the MBIST exit run (all 20 macros, done 5,273 cycles after the start, none
+The own checks of the final layouts pass but one, as in release 1.2: the
+scan-input proof, the chain checks and the scan shift of every chain (8,648
+bits in the lane, 37,520 at the top), flat timing in every mode at SS and
+FF (48 of 48 items, setup +53.2 ps at SS, hold +9.7 ps at FF), the layout
+figures, the MBIST exit run (done 5,273 cycles after the start, none
 failing), the 20 planted faults and the TAP sequences; insertion from `clk`
-498.3 ps at SS (at most 595 ps), skew across the hierarchy 82.2 ps and
-within a lane 67.6 ps at SS. `make clock-insertion` fails on one SRAM clock
-lead (DR-14, in `signoff/pending`): the top's four SRAMs lead their
-wrappers' registers by 23.9 to 28.1 ps at SS and 22.0 to 26.0 ps at FF, in
-the 20 to 30 ps band, and the lanes' by 20.6 to 29.4 ps at SS and 20.2 to
-30.8 ps at FF, `u_colbuf.u_ram1` 0.8 ps over at FF.
+501.4 ps at SS, skew across the hierarchy 85.1 ps and within a lane 67.6 ps
+at SS. `make clock-insertion` fails on the lanes' SRAM lead at FF
+(`u_colbuf.u_ram1` 30.8 ps against 30 ps, DR-14); the top's four SRAMs
+lead by 22.4 to 27.6 ps at SS and 20.8 to 25.9 ps at FF.
 
-Since release 1.1 (commit 7690008, runs lane-eco-18 and cluster-eco-17,
-`runs/2026-12-28-release.rst`), three changes to the ECO stage: the last
-pass sizes each SRAM lead buffer again on the first pass's rerouting
-(commit 271497f, `runs/2026-12-28-lead-trim.rst`); a lead buffer whose lead
-stays short at every size takes an earlier input net in its tree (commit
-a69a40f, `runs/2026-12-29-lead-rewire.rst`); and the last pass repairs slew
-and capacitance again (commit 7ef36a1). The last change follows a release
-attempt of commit 22b50dc (`runs/2026-12-29-release-attempt.rst`), whose
-top failed `electrical` on two pins at 338 ps against the 320 ps slew limit,
-on a net that the first pass routed again after its own slew repair. In
-release 1.2 the same net read 340.3 ps after the first pass and was
-repaired in the last.
+Release 1.2 (commit 7ef36a1, runs lane-eco-21 and cluster-eco-23,
+`runs/2026-12-29-release-1.2.rst`) is the last release; both levels passed
+`signoff run --release` there. Its RTL has the four port defects.
 
 Open, each listed in `signoff/pending` with its figure: the SRAM clock lead
-(DR-14), after five attempts, now 0.8 ps over the band at FF on one lane
-SRAM; and the top's hold cells, 1,491 in release 1.2, against the few
-hundred aimed at, mostly into the SRAMs' `wd_in`, whose 50 ps hold the 20
-to 30 ps lead does not cover, and on input ports, whose 0 ps minimum delay
-is read against a reference register with no common-path credit. The tree
-stage can write databases that differ from the same inputs with the same
-log (80 bytes in the lane's in release 1.1, 291,705 bytes in the top's in
-release 1.2), after which detailed routing takes another course; the
-source was not found. The top's first ECO pass lost setup in its rerouting
-in release 1.2 (+54.3 ps to +38.5 ps at SS); the cause was not read.
+(DR-14), 0.8 ps over the band at FF on one lane SRAM after five attempts;
+the top's hold cells, 1,415 at commit 53bf2d6 (1,491 in release 1.2), against the few hundred aimed at, mostly
+into the SRAMs' `wd_in`, whose 50 ps hold the 20 to 30 ps lead does not
+cover, and on input ports, whose 0 ps minimum delay is read against a
+reference register with no common-path credit; and the lane bench at
+`WORD_BITS` = 16, which the sign-off bench cannot run (a CI step stands in).
+The tree stage can write databases that differ from the same inputs with
+the same log (80 bytes in the lane's in release 1.1, 291,705 bytes in the
+top's in release 1.2); the source was not found.
 
 Release 1.0 (commit abc1797, runs lane-eco-14 and cluster-eco-13,
 `runs/2026-12-27-leaf-release.rst`) missed the skew within a lane (82.6 ps
 at SS); release 1.1 missed the SRAM lead at both levels.
 
 The table below gives the targets against the measured results. Each figure
-names the run it comes from; runs lane-eco-21 and cluster-eco-23 are release
+names the run it comes from; runs lane-eco-22 and cluster-eco-24 are the
+layout of commit 53bf2d6, runs lane-eco-21 and cluster-eco-23 are release
 1.2 at commit 7ef36a1, runs lane-eco-18 and cluster-eco-17 release 1.1 at
 commit 7690008, and `runs/runs.csv` gives the commit of each run.
 
@@ -109,18 +99,18 @@ commit 7690008, and `runs/runs.csv` gives the commit of each run.
 | Cluster die area | at most 148,000 um2 | 147,300 um2 (429.57 x 342.90 um) | runs cluster-eco-17 and cluster-eco-23 |
 | Lane utilization, project definition | 54% (50 to 55%) | 52.4% final (runs lane-eco-18 and lane-eco-21) | figures script |
 | Lane hold buffers | | 3,187 final, 1,789 of them after the tree (run lane-eco-21); 3,188 (run lane-eco-18); 5,526 in run lane-eco-3 | stage logs |
-| Top hold buffers | | 1,491 final, 1,373 of them in the tree stage (1,219 functional, 154 in the test modes), run cluster-eco-23; 1,424 (run cluster-eco-17), 4,632 (run cluster-eco-13), 13,036 in run cluster-eco-7; the aim of a few hundred is not met | stage logs, `make hold-classes-qev_cluster` |
+| Top hold buffers | | 1,415 final, 1,316 of them after the tree stage (run cluster-eco-24); 1,491 final, 1,373 in the tree stage (run cluster-eco-23); 1,424 (run cluster-eco-17), 4,632 (run cluster-eco-13), 13,036 in run cluster-eco-7; the aim of a few hundred is not met | stage logs, `make hold-classes-qev_cluster` |
 | SLVT share | at most 28% | lane 4.1% (run lane-eco-21), top 4.2% (run cluster-eco-23) | figures script |
 | Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%), cluster 4,621 to 4,626 (0.11%), runs lane-eco-21 and cluster-eco-23 | chain check |
 | Lane setup and hold slack, sign-off | 0 | setup +15.4 ps at SS, hold +9.7 ps at FF, every mode (run lane-eco-21); +16.1 and +9.8 ps (run lane-eco-18) | sign-off |
-| Top setup and hold slack | 0 | sign-off: setup +39.9 ps, hold +8.2 ps, every mode and corner (run cluster-eco-23); +54.8 and +8.2 ps (run cluster-eco-17); flat: setup +39.9 ps at SS, hold +9.7 ps at FF (run cluster-eco-23) | sign-off, `make flat-timing` |
+| Top setup and hold slack | 0 | run cluster-eco-24: `slack` passed in every mode and corner, flow +64.1 ps at SS and +9.8 ps at FF, flat +53.2 ps at SS and +9.7 ps at FF; sign-off: setup +39.9 ps, hold +8.2 ps, every mode and corner (run cluster-eco-23); +54.8 and +8.2 ps (run cluster-eco-17); flat: setup +39.9 ps at SS, hold +9.7 ps at FF (run cluster-eco-23) | sign-off, `make flat-timing` |
 | Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 46.2 ps at TT (run lane-eco-21); top 45.9 ps at TT (run cluster-eco-23) | sign-off `clocks` |
 | Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane VSS 0.55%, VDD 0.41% (run lane-eco-21); top VDD 1.55%, VSS 1.45% (run cluster-eco-23) | sign-off `ir` |
-| Clock insertion from the cluster pin | at most 595 ps | 498.3 ps from clk at SS, 367.1 ps at FF, 540.9 ps from tck in the scan modes at SS (run cluster-eco-23); 506.7, 373.6 and 546.3 ps (run cluster-eco-17) | `make clock-insertion` |
-| Skew across the hierarchy | 100 ps | 82.2 ps at SS, 80.6 ps at FF (run cluster-eco-23); 93.3 and 87.5 ps (run cluster-eco-17) | `make clock-insertion` |
-| Skew within a lane | 80 ps | 67.6 ps at SS, 64.1 ps at FF, flat, in each lane and mode (run cluster-eco-23); 82.6 ps at SS in release 1.0 (run cluster-eco-13) | `make clock-insertion` |
-| SRAM clock lead over its wrapper's registers | 20 to 30 ps | top 23.9 to 28.1 ps at SS and 22.0 to 26.0 ps at FF; lanes 20.6 to 29.4 ps at SS and 20.2 to 30.8 ps at FF, `u_colbuf.u_ram1` 0.8 ps over at FF (run cluster-eco-23, flat; open, DR-14); release 1.1: lanes 16.7 to 39.2 ps, top 11.9 to 22.5 ps (run cluster-eco-17) | `make clock-insertion` |
-| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-17 and cluster-eco-23) | `make exit-mbist exit-mbist-fault` |
+| Clock insertion from the cluster pin | at most 595 ps | 501.4 ps from clk at SS, 368.9 ps at FF, 545.9 ps from tck in the scan modes at SS (run cluster-eco-24); 498.3, 367.1 and 540.9 ps (run cluster-eco-23); 506.7, 373.6 and 546.3 ps (run cluster-eco-17) | `make clock-insertion` |
+| Skew across the hierarchy | 100 ps | 85.1 ps at SS, 82.6 ps at FF (run cluster-eco-24); 82.2 and 80.6 ps (run cluster-eco-23); 93.3 and 87.5 ps (run cluster-eco-17) | `make clock-insertion` |
+| Skew within a lane | 80 ps | 67.6 ps at SS, 64.1 ps at FF, flat, in each lane and mode (runs cluster-eco-23 and cluster-eco-24); 82.6 ps at SS in release 1.0 (run cluster-eco-13) | `make clock-insertion` |
+| SRAM clock lead over its wrapper's registers | 20 to 30 ps | top 22.4 to 27.6 ps at SS and 20.8 to 25.9 ps at FF; lanes 20.6 to 29.4 ps at SS and 20.2 to 30.8 ps at FF, `u_colbuf.u_ram1` 0.8 ps over at FF (run cluster-eco-24, flat; open, DR-14); release 1.2: top 23.9 to 28.1 and 22.0 to 26.0 ps (run cluster-eco-23); release 1.1: lanes 16.7 to 39.2 ps, top 11.9 to 22.5 ps (run cluster-eco-17) | `make clock-insertion` |
+| MBIST run length | at most 20,000 cycles | 5,273 on the final netlists, all 20 macros passing; each of 20 planted faults raises its own flag (runs cluster-eco-17, cluster-eco-23 and cluster-eco-24) | `make exit-mbist exit-mbist-fault` |
 
 ## RTL freeze
 
@@ -130,9 +120,15 @@ start state failed in every run, because the core and lane reset registers
 of `clu_resets` kept their power-up value for up to two cycles while the
 chip reset was already asserted, so a lane ran from a random state. They
 are now cleared asynchronously by the synchronized core reset (commit
-2045d51, `runs/2026-12-26-cluster-route.rst`). After the freeze an RTL
-change needs a reason from a report, a review finding or a failing test, and
-`runs/` records it.
+2045d51, `runs/2026-12-26-cluster-route.rst`). Commit 53bf2d6 mends four
+defects seen at the ports, each with a test that failed before
+(`runs/2026-12-30-port-defects.rst`): `hreadyout` is held high by the
+`hresetn` pin in a fabric reset; the lane's sequencer follows `WORD_BITS`,
+so a lane at 16 bits computes its points; every synchronizer is cleared by
+the reset of the domain it is clocked in, so a reset crosses only through
+its two stages; and the core stays held through a core reset that ends with
+MBIST_RUN at 1. After the freeze an RTL change needs a reason from a
+report, a review finding or a failing test, and `runs/` records it.
 
 ## Layout of the repository
 
@@ -166,7 +162,10 @@ The test command is
 which runs, through `scripts/ci.sh`, the lock, design, bench, mutant and
 coverage checks of `signoff` on both levels, the generated-file checks of
 the model and of the TAP sequences, the bad-input runs of the chain check and
-of the scan-input proof, the four-state reset simulation, the lane flow
+of the scan-input proof, the four-state reset simulation, the unit benches
+(`tb/unit/run.sh`), the lane bench on a lane built with `WORD_BITS` = 16
+(`tb/lane/run_width.sh`, which the sign-off bench cannot run because its
+rules allow no parameter override; listed in `signoff/pending`), the lane flow
 through placement with its scan stitching, floorplan and scan check, and
 `signoff run --early` on both levels. It ends with a line
 `N passed, M failed`.
