@@ -174,4 +174,4 @@ cluster-place-16,2026-12-30,53bf2d6,qev_cluster,detailed placement,,,,,,,"port d
 cluster-cts-19,2026-12-30,53bf2d6,qev_cluster,clock tree,0.6,0,2.2,,,,"1,316 hold cells after the stage (hold classes script)"
 cluster-grt-18,2026-12-30,53bf2d6,qev_cluster,global route,1.1,0,10.0,0,,,"28 hold cells"
 cluster-route-18,2026-12-30,53bf2d6,qev_cluster,detailed route,67.3,0,-15.3,,0,,"worst hold a scan input from a port"
-cluster-eco-24,2026-12-30,53bf2d6,qev_cluster,ECO and GDS,64.1,0,9.8,,0,,"flow figures; first pass 40 hold cells, +67.3 ps before and after its rerouting; test-mode pass 31; last pass two lead buffers sized, clock_lead_3 on an earlier input net, second run nothing to change; 1,415 hold cells; signoff run --record: every check that ended passed, drc unfinished when recorded; flat timing 48 of 48, +53.2 ps SS, +9.7 ps FF; top SRAM lead 22.4 to 27.6 ps at SS, 20.8 to 25.9 ps at FF, flat; runs/2026-12-30-port-defects.rst"
+cluster-eco-24,2026-12-30,53bf2d6,qev_cluster,ECO and GDS,66.0,0,8.6,,0,3343.8,"sign-off figures (flow +64.1 ps, +9.8 ps); first pass 40 hold cells, +67.3 ps before and after its rerouting; test-mode pass 31; last pass two lead buffers sized, clock_lead_3 on an earlier input net, second run nothing to change; 1,415 hold cells; SIGNOFF PASS (29), 214.61 mW, no --release run; flat timing 48 of 48, +53.2 ps SS, +9.7 ps FF; top SRAM lead 22.4 to 27.6 ps at SS, 20.8 to 25.9 ps at FF, flat; runs/2026-12-30-port-defects.rst"

@@ -44,13 +44,11 @@ SIGNOFF PASS, 28 checks passed, and `signoff run --release` in SIGNOFF PASS,
 At `WORD_BITS` = 32 the sequencer's change leaves the lane's logic as it
 was, and every stage gave the figures of release 1.2.
 
-The top (run cluster-eco-24) has no verdict yet at this commit: its
-`signoff run --record` had passed every check that had ended (29 of them,
-among them `slack` in every mode and corner, `crossings`, `electrical`,
-`ir`, `clocks`, `lvs`, `equiv`, `gatesim`, `bench`, `mutants` and
-`routing`) while `drc` was still running when this was written, so the top
-is not signed off at commit 53bf2d6. Its flow ended at setup +64.1 ps at
-SS and hold +9.8 ps at FF.
+The top is **signed off** (run cluster-eco-24): its `signoff run` ends in
+SIGNOFF PASS, 29 checks passed, among them `slack` in every mode and
+corner (setup +66.0 ps, hold +8.6 ps), `crossings` with the reset entry
+narrowed to the reset synchronizers, `electrical`, `ir`, `clocks`, `drc`,
+`lvs`, `equiv`, `gatesim`, `bench` and `mutants`; power 214.6 mW.
 
 The own checks of the final layouts pass but one, as in release 1.2: the
 scan-input proof, the chain checks and the scan shift of every chain (8,648
@@ -103,7 +101,7 @@ commit 7690008, and `runs/runs.csv` gives the commit of each run.
 | SLVT share | at most 28% | lane 4.1% (run lane-eco-21), top 4.2% (run cluster-eco-23) | figures script |
 | Scan chains | 8 a level, within 5% | lane 1,016 and 1,017 (0.10%), cluster 4,621 to 4,626 (0.11%), runs lane-eco-21 and cluster-eco-23 | chain check |
 | Lane setup and hold slack, sign-off | 0 | setup +15.4 ps at SS, hold +9.7 ps at FF, every mode (run lane-eco-21); +16.1 and +9.8 ps (run lane-eco-18) | sign-off |
-| Top setup and hold slack | 0 | run cluster-eco-24: `slack` passed in every mode and corner, flow +64.1 ps at SS and +9.8 ps at FF, flat +53.2 ps at SS and +9.7 ps at FF; sign-off: setup +39.9 ps, hold +8.2 ps, every mode and corner (run cluster-eco-23); +54.8 and +8.2 ps (run cluster-eco-17); flat: setup +39.9 ps at SS, hold +9.7 ps at FF (run cluster-eco-23) | sign-off, `make flat-timing` |
+| Top setup and hold slack | 0 | sign-off: setup +66.0 ps, hold +8.6 ps, every mode and corner (run cluster-eco-24); flat: setup +53.2 ps at SS, hold +9.7 ps at FF (run cluster-eco-24); sign-off: setup +39.9 ps, hold +8.2 ps, every mode and corner (run cluster-eco-23); +54.8 and +8.2 ps (run cluster-eco-17); flat: setup +39.9 ps at SS, hold +9.7 ps at FF (run cluster-eco-23) | sign-off, `make flat-timing` |
 | Clock edge, sign-off | 60 ps at a clock pin, 320 ps elsewhere | lane 46.2 ps at TT (run lane-eco-21); top 45.9 ps at TT (run cluster-eco-23) | sign-off `clocks` |
 | Static IR drop | 0.6% lane and 1.8% top of the 2.4% at workload power | lane VSS 0.55%, VDD 0.41% (run lane-eco-21); top VDD 1.55%, VSS 1.45% (run cluster-eco-23) | sign-off `ir` |
 | Clock insertion from the cluster pin | at most 595 ps | 501.4 ps from clk at SS, 368.9 ps at FF, 545.9 ps from tck in the scan modes at SS (run cluster-eco-24); 498.3, 367.1 and 540.9 ps (run cluster-eco-23); 506.7, 373.6 and 546.3 ps (run cluster-eco-17) | `make clock-insertion` |
