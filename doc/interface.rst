@@ -527,9 +527,11 @@ it falls, and the core sees ``hresetn`` three ``clk`` cycles after the first
 to six ``clk`` and three ``hclk`` cycles to reach the slave, and an access
 in that time (at most 14 ns) still completes with ERROR, as during the
 reset. After ``hresetn`` rises, the slave leaves reset in two ``hclk``
-cycles and then waits two more for its copies of the core state and of the
-bridge acknowledge. An access in the first cycle after the release waits
-through these four cycles with ``hreadyout`` low before it crosses.
+cycles. Its copies of the core state and of the bridge acknowledge are
+cleared by ``hresetn`` itself and hold their true levels by then. An access
+in the first cycle after the release waits through these two cycles with
+``hreadyout`` low and then crosses, or, while the core is in reset or MBIST
+is enabled, completes with ERROR within the four cycles of Section 2.4.
 
 5.2 Power-on and mode changes
 -----------------------------

@@ -394,18 +394,23 @@ gate-level simulation from a random start state showed a lane leaving reset
 for those cycles.
 * ``fabric_rst_n`` is the synchronized fabric reset.
 
-Every ``cell_sync2`` is cleared by the synchronized reset of the domain it
-is clocked in (``fabric_rst_n`` in ``hclk``, ``bist_rst_n`` in ``clk``, and
-``trst_n`` in ``tck``). A reset therefore reaches another domain only through
-the two stages, and the logic behind a synchronizer never sees its output
-change between its own clock edges. The reset state of each domain is
-carried into the other in this way, as are the bridge request and
-acknowledge, MBIST_RUN and the MBIST running and done flags. The core
-state, the request and the acknowledge travel inverted. A copy that its own
-domain's reset clears then reads as an available core with an acknowledge
-still open, or as a request still open, and the side that has left reset
-waits two cycles for the far side's true level before it issues or takes a
-request. ``col_ready`` and ``res_valid`` are forced low by the ``rst_n`` pin
+Every ``cell_sync2`` is cleared by a reset of the domain it is clocked in
+(the ``hresetn`` pin in ``hclk``, ``bist_rst_n`` in ``clk``, and ``trst_n``
+in ``tck``). A reset therefore reaches another domain only through the two
+stages, and the logic behind a synchronizer never sees its output change
+between its own clock edges. The reset state of each domain is carried into
+the other in this way, as are the bridge request and acknowledge, MBIST_RUN
+and the MBIST running and done flags. The core state, the request and the
+acknowledge travel inverted. A copy that its own domain's reset clears then
+reads as an available core with an acknowledge still open, or as a request
+still open, until two cycles after that reset's release, when it holds the
+far side's true level. The ``hclk`` copies are cleared by the ``hresetn``
+pin, which is released synchronously to ``hclk`` two cycles before
+``fabric_rst_n``, so the slave finds the true levels when it leaves reset and
+answers an access that the core cannot serve without waiting. The ``clk``
+copy of the request is cleared by ``bist_rst_n``, which is released at least
+three ``clk`` cycles before ``core_rst_n``, so it too holds the true level
+when the core side leaves reset. ``col_ready`` and ``res_valid`` are forced low by the ``rst_n`` pin
 itself, so no port accepts or offers a transfer while its logic is in reset.
 ``hreadyout`` is forced high by the ``hresetn`` pin itself, as AHB-Lite
 requires of a slave in reset, from the assertion on and before any ``hclk``

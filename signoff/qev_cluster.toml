@@ -121,12 +121,14 @@ from   = ["trst_n"]
 to     = ["u_tap.*", "test_mode", "mbist_run", "tdo"]
 reason = "trst_n resets the TAP directly and TMS is held high while it rises, so the TAP stays in Test-Logic-Reset through the release"
 
-# Resets into their synchronizers
+# Resets into their synchronizers, and the fabric reset pin into the two
+# synchronizers of its own domain that it clears
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
-to     = ["u_resets.u_core_sync.*", "u_resets.u_fabric_sync.*"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer"
+to     = ["u_resets.u_core_sync.*", "u_resets.u_fabric_sync.*",
+          "u_resets.u_core_state_sync.*", "u_bridge.u_acknowledge_sync.*"]
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer; hresetn, released synchronously to hclk, also clears the two-stage synchronizers of the core state and the bridge acknowledge in hclk, whose second stage takes only the first stage's settled level"
 
 [[crossing]]
 scheme = "other"

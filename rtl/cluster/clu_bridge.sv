@@ -4,6 +4,7 @@
 
 module clu_bridge (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        fabric_rst_n,
   input  logic        core_available,
   input  logic        bus_request,
@@ -75,11 +76,14 @@ module clu_bridge (
   // Synchronizers
   // ==========================================================================
 
-  // Each is cleared by the synchronized reset of the domain it is clocked
-  // in, so a reset of the other domain reaches it only through its two
-  // stages. Both carry the inverted handshake, so a cleared copy reads as a
-  // request or an acknowledge still open and the side that left reset waits
-  // for the other side's true level before it acts on the handshake.
+  // Each is cleared by a reset of the domain it is clocked in, so a reset
+  // of the other domain reaches it only through its two stages. Both carry
+  // the inverted handshake, so a cleared copy reads as a request or an
+  // acknowledge still open and the side that left reset waits for the other
+  // side's true level before it acts on the handshake. The acknowledge copy
+  // is cleared by the hresetn pin, which is released synchronously to hclk
+  // two cycles before fabric_rst_n, so it holds the true level when the
+  // fabric side leaves reset.
   cell_sync2 u_request_sync (
     .clk   (clk),
     .rst_n (bist_rst_n),
@@ -91,7 +95,7 @@ module clu_bridge (
 
   cell_sync2 u_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (fabric_rst_n),
+    .rst_n (hresetn),
     .d     (~acknowledge),
     .q     (released_sync)
   );

@@ -70,16 +70,17 @@ module clu_resets (
   // Reset state into the other domain
   // ==========================================================================
 
-  // Each copy is cleared by the synchronized reset of the domain it is
-  // clocked in, so the other domain sees an assertion and a release only
-  // through its two stages. The core state travels inverted, so a copy that
-  // a fabric reset clears reads as a core that is available. The bridge then
-  // waits for its acknowledge copy, cleared with it, before it acts.
+  // Each copy is cleared by a reset of the domain it is clocked in, so the
+  // other domain sees an assertion and a release only through its two
+  // stages. The core state travels inverted, so a copy that a fabric reset
+  // clears reads as a core that is available. Its clear is the hresetn pin,
+  // which is released synchronously to hclk two cycles before fabric_rst_n,
+  // so the copy holds the core's true level when the slave leaves reset.
   logic core_down_sync;
 
   cell_sync2 u_core_state_sync (
     .clk   (hclk),
-    .rst_n (fabric_rst_n),
+    .rst_n (hresetn),
     .d     (~core_rst_n),
     .q     (core_down_sync)
   );

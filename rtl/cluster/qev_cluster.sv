@@ -20,7 +20,8 @@ module qev_cluster #(
 
   input  logic         hclk,
   /* verilator lint_off SYNCASYNCNET */
-  // hresetn clears its reset synchronizer asynchronously and the AHB-Lite
+  // hresetn clears its reset synchronizer and the fabric-side copies of the
+  // core state and the bridge acknowledge asynchronously and the AHB-Lite
   // address-phase register synchronously, and holds hreadyout high
   input  logic         hresetn,
   /* verilator lint_on SYNCASYNCNET */
@@ -139,6 +140,7 @@ module qev_cluster #(
 
   clu_bridge u_bridge (
     .hclk             (fabric_clk),
+    .hresetn          (hresetn),
     .fabric_rst_n     (fabric_rst_n),
     .core_available   (core_available),
     .bus_request      (bus_request),

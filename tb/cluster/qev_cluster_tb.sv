@@ -1933,6 +1933,8 @@ module qev_cluster_tb;
       @(posedge hclk);
     reg_expect_error(0, bus_address(ADDR_ID), 32'h0, 3'd2, RESET_ERROR_CYCLES, "read of ID while rst_n is low");
     reg_expect_error(1, bus_address(ADDR_POINTS), 32'h3, 3'd2, RESET_ERROR_CYCLES, "write of POINTS while rst_n is low");
+    note("resets: hresetn alone while rst_n is low, accesses in the first four hclk cycles after its release");
+    fabric_release_refusals("rst_n low");
     #(RESET_MIN_NS);
 
     // An access in the first hclk cycle after the release; OKAY means it was performed
@@ -2046,6 +2048,38 @@ module qev_cluster_tb;
     else
       note($sformatf("read of ID in the first hclk cycle after hresetn rose: OKAY after %0d hclk cycles",
                      ahb_cycles[0]));
+  endtask
+
+  // hresetn alone while the core cannot answer (rst_n low or the core held
+  // by MBIST): held low from a random phase for the minimum length and
+  // released just after an hclk edge. A read of ID and a write of POINTS
+  // are each sampled at the first, second, third and fourth hclk edge after
+  // the release; each must complete with ERROR at most RESET_ERROR_CYCLES
+  // hclk cycles after the edge that samples its address phase.
+  task automatic fabric_release_refusals(input string held);
+    for (int edge_after = 1; edge_after <= 4; edge_after++) begin
+      for (int write = 0; write < 2; write++) begin
+        fabric_reset(RESET_MIN_NS);
+        repeat (edge_after - 1)
+          @(posedge hclk);
+        if (edge_after > 1)
+          #(AHB_DRIVE_NS);
+        ahb_beat[0] = write ? make_beat(1, ADDR_POINTS, 32'h0000_0005) : make_beat(0, ADDR_ID, 32'h0);
+        ahb_run(1, 1);
+        if (!ahb_completed[0])
+          fail($sformatf("%s: %s sampled at hclk edge %0d after hresetn rose was abandoned",
+                         held, write ? "write of POINTS" : "read of ID", edge_after));
+        else if (!ahb_error[0])
+          fail($sformatf("%s: %s sampled at hclk edge %0d after hresetn rose answered OKAY, expected ERROR",
+                         held, write ? "write of POINTS" : "read of ID", edge_after));
+        else if (ahb_cycles[0] > RESET_ERROR_CYCLES)
+          fail($sformatf("%s: %s sampled at hclk edge %0d after hresetn rose: ERROR after %0d hclk cycles, at most %0d allowed",
+                         held, write ? "write of POINTS" : "read of ID", edge_after, ahb_cycles[0], RESET_ERROR_CYCLES));
+        else
+          note($sformatf("%s: %s sampled at hclk edge %0d after hresetn rose: ERROR after %0d hclk cycles",
+                         held, write ? "write of POINTS" : "read of ID", edge_after, ahb_cycles[0]));
+      end
+    end
   endtask
 
   task automatic wait_count(input int results);
@@ -2438,6 +2472,8 @@ module qev_cluster_tb;
         mbist_during_run_checks();
       end
     join
+    note("mbist: hresetn alone after the run, MBIST_RUN still 1, accesses in the first four hclk cycles after its release");
+    fabric_release_refusals("core held by MBIST");
     mbist_finish(flags, 20'h0);
     column_stop_junk();
     core_reset(RESET_MIN_NS + 5.0);

@@ -99,6 +99,7 @@ module ctrl_ahb_tb;
 
   clu_bridge u_bridge (
     .hclk             (hclk),
+    .hresetn          (hresetn),
     .fabric_rst_n     (fabric_rst_n),
     .core_available   (core_available),
     .bus_request      (bus_request),
