@@ -127,7 +127,8 @@ reason = "trst_n resets the TAP directly and TMS is held high while it rises, so
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 to     = ["u_resets.u_core_sync.*", "u_resets.u_fabric_sync.*",
-          "u_resets.u_core_state_sync.*", "u_bridge.u_acknowledge_sync.*"]
+          "u_resets.u_core_state_sync.*", "u_resets.core_down_sync",
+          "u_bridge.u_acknowledge_sync.*", "u_bridge.released_sync"]
 reason = "each reset asserts asynchronously and is released through a two-stage synchronizer; hresetn, released synchronously to hclk, also clears the two-stage synchronizers of the core state and the bridge acknowledge in hclk, whose second stage takes only the first stage's settled level"
 
 [[crossing]]
