@@ -175,3 +175,8 @@ cluster-cts-19,2026-12-30,53bf2d6,qev_cluster,clock tree,0.6,0,2.2,,,,"1,316 hol
 cluster-grt-18,2026-12-30,53bf2d6,qev_cluster,global route,1.1,0,10.0,0,,,"28 hold cells"
 cluster-route-18,2026-12-30,53bf2d6,qev_cluster,detailed route,67.3,0,-15.3,,0,,"worst hold a scan input from a port"
 cluster-eco-24,2026-12-30,53bf2d6,qev_cluster,ECO and GDS,66.0,0,8.6,,0,3343.8,"sign-off figures (flow +64.1 ps, +9.8 ps); first pass 40 hold cells, +67.3 ps before and after its rerouting; test-mode pass 31; last pass two lead buffers sized, clock_lead_3 on an earlier input net, second run nothing to change; 1,415 hold cells; SIGNOFF PASS (29), 214.61 mW, no --release run; flat timing 48 of 48, +53.2 ps SS, +9.7 ps FF; top SRAM lead 22.4 to 27.6 ps at SS, 20.8 to 25.9 ps at FF, flat; runs/2026-12-30-port-defects.rst"
+lane-place-14,2026-12-30,2b49ea1,qev_lane,placement,,,,,,,"from an empty build folder on a new machine; the lane's inputs are unchanged at commits bb34b0f and f234217"
+lane-cts-17,2026-12-30,2b49ea1,qev_lane,clock tree,14.6,0,8.8,,,,"1,789 hold buffers; report equal to lane-cts-16"
+lane-grt-15,2026-12-30,2b49ea1,qev_lane,global route,-0.2,,14.1,0,,,"1,270 hold buffers; report equal to lane-grt-14"
+lane-route-14,2026-12-30,2b49ea1,qev_lane,detailed route,16.0,0,3.7,,0,,"report equal to lane-route-13"
+lane-eco-23,2026-12-30,2b49ea1,qev_lane,ECO and GDS,15.2,0,9.7,,0,,"110 and 18 hold buffers in the ECO, 3,187 in all; router stop at u_colbuf.ram_rdata[869]/SE and a new session, as in lane-eco-22; last pass +15.2 ps SS and +9.7 ps FF after routing, nothing to repair in its second run"
