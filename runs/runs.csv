@@ -179,4 +179,9 @@ lane-place-14,2026-12-30,2b49ea1,qev_lane,placement,,,,,,,"from an empty build f
 lane-cts-17,2026-12-30,2b49ea1,qev_lane,clock tree,14.6,0,8.8,,,,"1,789 hold buffers; report equal to lane-cts-16"
 lane-grt-15,2026-12-30,2b49ea1,qev_lane,global route,-0.2,,14.1,0,,,"1,270 hold buffers; report equal to lane-grt-14"
 lane-route-14,2026-12-30,2b49ea1,qev_lane,detailed route,16.0,0,3.7,,0,,"report equal to lane-route-13"
-lane-eco-23,2026-12-30,2b49ea1,qev_lane,ECO and GDS,15.2,0,9.7,,0,,"110 and 18 hold buffers in the ECO, 3,187 in all; router stop at u_colbuf.ram_rdata[869]/SE and a new session, as in lane-eco-22; last pass +15.2 ps SS and +9.7 ps FF after routing, nothing to repair in its second run"
+lane-eco-23,2026-12-30,2b49ea1,qev_lane,ECO and GDS,15.4,0,9.7,,0,7729.8,"sign-off figures; 110 and 18 hold buffers in the ECO, 3,187 in all; router stop at u_colbuf.ram_rdata[869]/SE and a new session, as in lane-eco-22; last pass +15.2 ps SS and +9.7 ps FF after routing, nothing to repair in its second run; signoff run --release SIGNOFF PASS (29, record 15 of 15), 46.0 mW, every sign-off figure equal to lane-eco-22"
+cluster-place-17,2026-12-30,bb34b0f,qev_cluster,detailed placement,,,,,,,"fabric-side core-state and acknowledge copies cleared by the hresetn pin; on the views of lane-eco-23; crossings on this database failed until f234217 named the copies' second stages"
+cluster-cts-20,2026-12-30,bb34b0f,qev_cluster,clock tree,6.4,0,1.2,,,,"1,237 hold buffers in the flow's constraints, 134 in the test modes"
+cluster-grt-19,2026-12-30,bb34b0f,qev_cluster,global route,-32.0,-32.0,10.0,0,,,"64 hold buffers; one endpoint over, u_collect.u_ram.compare_odd to collect_error across the die"
+cluster-route-19,2026-12-30,bb34b0f,qev_cluster,detailed route,45.8,0,-0.6,,0,,""
+cluster-eco-25,2026-12-30,bb34b0f,qev_cluster,ECO and GDS,23.1,0,6.0,,0,,"flow figures of the last pass (its setup at SS is scan_en to a scan-enable pin, which the flow's constraints leave free and sign-off's func mode holds at 0); first pass 35 hold buffers, +46.2 ps before its rerouting and -22.9 ps after, on that scan_en path behind two hold buffers; test-mode pass 14; last pass: three lead buffers sized, clock_lead_2 on an earlier input net, slew at 2 pins repaired, +23.6 ps; its second run nothing to repair; 1,490 HB cells in the final netlist"
