@@ -15,10 +15,11 @@ specified in "QEV Cluster Interface" and are not repeated here.
 
 Every figure below names the run it was measured on. The hand-off files
 of both levels were written by ``make handoff`` from the final databases of
-release 1.2, runs lane-eco-21 and cluster-eco-23 (commit 7ef36a1), and each
-level's four SDC files read alone at SS, TT and FF pass (24 sessions). Both
-levels end in SIGNOFF PASS (Section 8). The clock figures of Section 2 are
-read from the hand-off files of release 1.2. The outline and pin positions
+runs lane-eco-23 (lane views at commit 1658228) and cluster-eco-25 (top
+views at commit a34524f), the layouts of the RTL of commit bb34b0f, and
+each level's four SDC files read alone at SS, TT and FF are checked by
+``make check-handoff-sdc`` (Section 8 gives the results). The clock loads
+and mean arrivals of Section 2 are read from these hand-off files. The outline and pin positions
 of Section 1 and the MBIST and TAP results of Section 7.2 were read from
 the hand-off of release 1.0 (runs lane-eco-14 and cluster-eco-13, commit
 abc1797) and were not read again from the hand-off files of releases 1.1
@@ -96,9 +97,9 @@ as fast as that cell gives into the pin's load.
 =========  ==========  ==============  =======================================
 Clock      Period      Pin load (SS)   Use
 =========  ==========  ==============  =======================================
-``clk``    1.176 ns    8.25 fF         core, lanes and MBIST, 850 MHz
-``hclk``   2.000 ns    7.42 fF         AHB-Lite slave and bridge, 500 MHz
-``tck``    20.000 ns   13.98 fF        TAP; in the scan modes every register
+``clk``    1.176 ns    8.49 fF         core, lanes and MBIST, 850 MHz
+``hclk``   2.000 ns    11.57 fF        AHB-Lite slave and bridge, 500 MHz
+``tck``    20.000 ns   16.86 fF        TAP; in the scan modes every register
 =========  ==========  ==============  =======================================
 
 The arrivals inside the block are given in the table below. The mean
@@ -230,7 +231,7 @@ typical-only abstracts. The figures are therefore estimates.
 Level                           Power       Current a rail   At 1.25 x power    Run
 ==============================  ==========  ===============  =================  ==============
 ``qev_cluster``, lanes within   214.6 mW    307 mA           383 mA             cluster-eco-23
-``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-21
+``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-23
 ==============================  ==========  ===============  =================  ==============
 
 Spread over 48 bumps, the cluster draws about 6.4 mA a bump on average at
@@ -247,7 +248,7 @@ as the table below shows.
 ======================  ==============  ============================  ==============
 Level                   Share           Measured at workload power    Run
 ======================  ==============  ============================  ==============
-``qev_lane``            0.6%            0.55%, from its M6 pins       lane-eco-21
+``qev_lane``            0.6%            0.55%, from its M6 pins       lane-eco-23
 ``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-23
 Sum                     2.4%            2.10% (worst rail of each)    both
 ======================  ==============  ============================  ==============
@@ -273,9 +274,9 @@ chain lengths include the four lane chains.
 =========  ==================  ===================  ====================  ==============
 Level      Chain k from        to                   Length (flops)        Run
 =========  ==================  ===================  ====================  ==============
-Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-23
-Top        segment k alone                          557 or 558            cluster-eco-23
-Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-21
+Top        ``scan_in[k]``      ``scan_out[k]``      4,621 to 4,626        cluster-eco-25
+Top        segment k alone                          557 or 558            cluster-eco-25
+Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-eco-23
 =========  ==================  ===================  ====================  ==============
 
 Each top chain crosses five boundaries (into the first lane, between the
@@ -440,9 +441,14 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-Both levels of release 1.2 end in SIGNOFF PASS: the lane of run
-lane-eco-21 and the top of run cluster-eco-23, each also in its ``signoff
-run --release`` (``runs/2026-12-29-release-1.2.rst``). Their MBIST,
+Both levels of the hand-off end in SIGNOFF PASS: the lane of run
+lane-eco-23 and the top of run cluster-eco-25, each also in its ``signoff
+run --release``, and ``make check-handoff-sdc`` passes 24 of 24 sessions
+(``runs/2026-12-30-fabric-release.rst``). The power, IR and clock-arrival
+rows above that name cluster-eco-23 were not read again on cluster-eco-25
+(sign-off there: 214.6 mW, IR VDD 1.55% and VSS 1.45%; mean arrivals at SS
+454.1 ps for ``clk``, 152.6 ps for ``hclk``, 403.6 ps for ``tck`` and
+499.9 ps for ``tck`` in the scan modes, from its hand-off SDC). Their MBIST,
 planted-fault and TAP exit runs and the scan shift of all chains pass on the
 final netlists, and flat timing passes in every mode at SS and FF. The
 items below remain open.

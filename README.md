@@ -31,50 +31,60 @@ straps over the whole die.
 
 ## Status
 
-The current layout is that of commit 53bf2d6, which mends four defects at
-the ports in the RTL (`runs/2026-12-30-port-defects.rst`). An empty build
-folder ran `make -j2 -k signoff` at that commit, after the lane's stages
-(runs lane-place-13 to lane-eco-22 and cluster-place-16 to cluster-eco-24).
-It is not a release: `signoff run --release` passed on the lane and was not
-run to its end on the top.
+The current RTL is that of commit bb34b0f, which mends one more defect at
+the ports: an access refused after a fabric reset took up to six `hclk`
+cycles, against four (`runs/2026-12-30-fabric-release.rst`). Both levels
+were laid out again from an empty build folder: the lane at commit 2b49ea1,
+whose lane inputs are those of the current commit (runs lane-place-14 to
+lane-eco-23), and the top at commit bb34b0f (runs cluster-place-17 to
+cluster-eco-25).
 
-The lane is **signed off** (run lane-eco-22): its `signoff run` ends in
-SIGNOFF PASS, 28 checks passed, and `signoff run --release` in SIGNOFF PASS,
-29 checks passed; setup +15.4 ps at SS, hold +9.7 ps at FF, every mode.
-At `WORD_BITS` = 32 the sequencer's change leaves the lane's logic as it
-was, and every stage gave the figures of release 1.2.
+The lane is **signed off and released** (run lane-eco-23): `signoff run
+--release` ends in SIGNOFF PASS, 29 checks passed, `record` 15 of 15; setup
++15.4 ps at SS, hold +9.7 ps at FF, every mode. Every stage report, hold
+buffer count and sign-off figure equals that of runs lane-eco-22 and
+lane-eco-21 (release 1.2). Its hand-off views were written by `make
+handoff` at commit 1658228 with a clean tree, and its 12 hand-off SDC
+sessions pass.
 
-The top is **signed off** (run cluster-eco-24): its `signoff run` ends in
-SIGNOFF PASS, 29 checks passed, among them `slack` in every mode and
-corner (setup +66.0 ps, hold +8.6 ps), `crossings` with the reset entry
-narrowed to the reset synchronizers, `electrical`, `ir`, `clocks`, `drc`,
-`lvs`, `equiv`, `gatesim`, `bench` and `mutants`; power 214.6 mW.
+The top is **signed off and released** (run cluster-eco-25, commit
+bb34b0f): `signoff run --record` ends in SIGNOFF PASS, 29 checks passed,
+and `signoff run --release` in SIGNOFF PASS, 30 checks passed, `record`
+among them; setup +23.1 ps, hold +9.3 ps in every mode and corner
+(`slack`), `crossings`, `electrical`, `ir` (VDD 1.55%, VSS 1.45%),
+`clocks`, `drc`, `lvs`, `equiv`, `gatesim`, `bench` and `mutants` pass;
+power 214.6 mW. Its hand-off views were written by `make handoff` at commit
+a34524f with a clean tree, and `make check-handoff-sdc` passes 24 of 24
+sessions (both levels, four modes, three corners).
 
-The own checks of the final layouts pass but one, as in release 1.2: the
-scan-input proof, the chain checks and the scan shift of every chain (8,648
-bits in the lane, 37,520 at the top), flat timing in every mode at SS and
-FF (48 of 48 items, setup +53.2 ps at SS, hold +9.7 ps at FF), the layout
-figures, the MBIST exit run (done 5,273 cycles after the start, none
-failing), the 20 planted faults and the TAP sequences; insertion from `clk`
-501.4 ps at SS, skew across the hierarchy 85.1 ps and within a lane 67.6 ps
-at SS. `make clock-insertion` fails on the lanes' SRAM lead at FF
-(`u_colbuf.u_ram1` 30.8 ps against 30 ps, DR-14); the top's four SRAMs
-lead by 22.4 to 27.6 ps at SS and 20.8 to 25.9 ps at FF.
+Own checks of the final layouts: chains (4,621 to 4,626 flops, 0.11%, 40
+boundary and 2 clock-tree lockups), scan shift of every chain (37,520 bits),
+flat timing 48 of 48 items (setup +23.1 ps at SS in func and mbist, hold
++8.2 ps or more at FF), layout figures (SLVT 4.2%), MBIST exit (done 5,273
+cycles after the start, none failing); insertion from `clk` 495.8 ps at SS
+and 364.9 ps at FF, from `tck` 542.0 ps; skew 80.8 ps across the hierarchy
+and 67.6 ps within a lane at SS. `make clock-insertion` fails only on the
+lanes' SRAM lead at FF (20.2 to 30.8 ps, `u_colbuf.u_ram1` 0.8 ps over,
+DR-14); the top's four SRAMs lead by 26.8 to 28.8 ps at SS and 20.3 to
+27.4 ps at FF. Not run on this layout: `make exit-mbist-fault`, `exit-tap`
+and `clock-slew` (time). No ECO script or patch is kept outside the flow:
+every ECO step is part of the flow and ran in this layout.
 
+Release 1.3 is commit a34524f with runs lane-eco-23 and cluster-eco-25.
 Release 1.2 (commit 7ef36a1, runs lane-eco-21 and cluster-eco-23,
-`runs/2026-12-29-release-1.2.rst`) is the last release; both levels passed
-`signoff run --release` there. Its RTL has the four port defects.
+`runs/2026-12-29-release-1.2.rst`) is the one before.
+Its RTL has the four port defects mended at commit 53bf2d6 and the slow
+refusal mended at bb34b0f. The top of run cluster-eco-24 (commit 53bf2d6,
+`runs/2026-12-30-port-defects.rst`) was signed off with `signoff run`
+but not released.
 
 Open, each listed in `signoff/pending` with its figure: the SRAM clock lead
-(DR-14), 0.8 ps over the band at FF on one lane SRAM after five attempts;
-the top's hold cells, 1,415 at commit 53bf2d6 (1,491 in release 1.2), against the few hundred aimed at, mostly
-into the SRAMs' `wd_in`, whose 50 ps hold the 20 to 30 ps lead does not
-cover, and on input ports, whose 0 ps minimum delay is read against a
-reference register with no common-path credit; and the lane bench at
-`WORD_BITS` = 16, which the sign-off bench cannot run (a CI step stands in).
-The tree stage can write databases that differ from the same inputs with
-the same log (80 bytes in the lane's in release 1.1, 291,705 bytes in the
-top's in release 1.2); the source was not found.
+(DR-14), 0.8 ps over the band at FF on one lane SRAM; the top's hold cells,
+1,494 at commit bb34b0f (1,415 at 53bf2d6, 1,491 in release 1.2), against
+the few hundred aimed at, mostly into the SRAMs' `wd_in` and on input ports;
+and the lane bench at `WORD_BITS` = 16, which the sign-off bench cannot run
+(a CI step stands in). The tree stage can write databases that differ from
+the same inputs with the same log; the source was not found.
 
 Release 1.0 (commit abc1797, runs lane-eco-14 and cluster-eco-13,
 `runs/2026-12-27-leaf-release.rst`) missed the skew within a lane (82.6 ps
@@ -125,7 +135,11 @@ defects seen at the ports, each with a test that failed before
 so a lane at 16 bits computes its points; every synchronizer is cleared by
 the reset of the domain it is clocked in, so a reset crosses only through
 its two stages; and the core stays held through a core reset that ends with
-MBIST_RUN at 1. After the freeze an RTL change needs a reason from a
+MBIST_RUN at 1. Commit bb34b0f clears the fabric side's copies of the core
+state and of the bridge acknowledge with the `hresetn` pin in place of the
+synchronized fabric reset, so an access refused after a fabric reset
+completes within four `hclk` cycles again, with a test that failed before
+(`runs/2026-12-30-fabric-release.rst`). After the freeze an RTL change needs a reason from a
 report, a review finding or a failing test, and `runs/` records it.
 
 ## Layout of the repository
