@@ -16,16 +16,10 @@ specified in "QEV Cluster Interface" and are not repeated here.
 Every figure below names the run it was measured on. The hand-off files
 of both levels were written by ``make handoff`` from the final databases of
 runs lane-eco-23 (lane views at commit 1658228) and cluster-eco-25 (top
-views at commit a34524f), the layouts of the RTL of commit bb34b0f, and
-each level's four SDC files read alone at SS, TT and FF are checked by
-``make check-handoff-sdc`` (Section 8 gives the results). The clock loads
-and mean arrivals of Section 2 are read from these hand-off files. The outline and pin positions
-of Section 1 and the MBIST and TAP results of Section 7.2 were read from
-the hand-off of release 1.0 (runs lane-eco-14 and cluster-eco-13, commit
-abc1797) and were not read again from the hand-off files of releases 1.1
-and 1.2, whose floorplan and pin scripts are unchanged; the exit runs of
-release 1.2 on its final netlists give the same MBIST result (done 5,273
-cycles after the start, each planted fault raising its own flag).
+views at commit a34524f), the layouts of the RTL of commit bb34b0f. The
+outline and pins of Section 1, the clock loads and mean arrivals of Section
+2 and the chain lengths of Section 6 are read from these files, and the exit
+runs of Section 7.2 replay their TAP sequences on their netlists.
 
 1. Outline and Pins
 ===================
@@ -39,8 +33,8 @@ hand-off LEF abstracts. The origin is the south-west corner of the die.
 ===============  ====================  ==============  ================  ==============
 Level            Die (um)              Signal layers   Supply layers     Run
 ===============  ====================  ==============  ================  ==============
-``qev_cluster``  429.570 x 342.900     M1 to M7        M8, M9 (bumps)    cluster-eco-13
-``qev_lane``     149.850 x 149.850     M1 to M6        M6 straps         lane-eco-14
+``qev_cluster``  429.570 x 342.900     M1 to M7        M8, M9 (bumps)    cluster-eco-25
+``qev_lane``     149.850 x 149.850     M1 to M6        M6 straps         lane-eco-23
 ===============  ====================  ==============  ================  ==============
 
 The four lanes stand in a 2 x 2 array in one orientation inside the top
@@ -53,7 +47,7 @@ straps (Section 5).
 -------------
 
 The pins lie on three edges, as the table below shows. Positions are pin
-centres from the hand-off LEF of run cluster-eco-13. The order of the ports
+centres from the hand-off LEF of run cluster-eco-25. The order of the ports
 along each edge is the team's own pin order, ``qev_cluster.pins`` in the
 hand-off.
 
@@ -106,21 +100,21 @@ The arrivals inside the block are given in the table below. The mean
 register arrival is the one that the hand-off SDC headers state and that the
 port budgets count from. The latest insertion comes from ``make
 clock-insertion``, read flat on the rising edge at every sink. Both are at
-SS on run cluster-eco-23.
+SS on run cluster-eco-25.
 
 =========  ====================  ====================  ====================
 Clock      Modes                 Mean arrival          Latest insertion
 =========  ====================  ====================  ====================
-``clk``    func, mbist           445.6 ps              498.3 ps
-``hclk``   func, mbist           130.2 ps
-``tck``    func, mbist (TAP)     399.6 ps
-``tck``    scan_shift,           488.4 ps              540.9 ps
+``clk``    func, mbist           454.1 ps              495.8 ps
+``hclk``   func, mbist           152.6 ps
+``tck``    func, mbist (TAP)     403.6 ps
+``tck``    scan_shift,           499.9 ps              542.0 ps
            scan_capture
 =========  ====================  ====================  ====================
 
-The specification limits the insertion to 595 ps. Skew is 82.2 ps across
+The specification limits the insertion to 595 ps. Skew is 80.8 ps across
 the hierarchy and 67.6 ps within each lane at SS, against 100 ps and 80 ps
-(run cluster-eco-23). In the
+(run cluster-eco-25). In the
 scan modes ``tck`` drives the core and fabric trees through the clock
 multiplexers at the entry, so ``clk`` and ``hclk`` may stop while the chains
 shift.
@@ -199,9 +193,9 @@ straight to their domains.
 VDD has 48 bumps and VSS 56, at a 50 um pitch in both directions, on that
 rail's M9 straps. The straps run north to south, 1.8 um wide, one of each
 rail every 10 um. Bump pads are 16 um across. The positions in the table
-below are pad centres from the die origin, for the 429.57 x 342.90 um
-cluster of runs cluster-place-8 to cluster-place-10, as
-``scripts/bump_sources.py`` writes them into the sign-off configuration.
+below are pad centres from the die origin of the 429.57 x 342.90 um
+cluster, as ``scripts/bump_sources.py`` writes them into the sign-off
+configuration.
 
 ======  =========================================  ==========================================
 Rail    x (um)                                     y (um)
@@ -230,7 +224,7 @@ typical-only abstracts. The figures are therefore estimates.
 ==============================  ==========  ===============  =================  ==============
 Level                           Power       Current a rail   At 1.25 x power    Run
 ==============================  ==========  ===============  =================  ==============
-``qev_cluster``, lanes within   214.6 mW    307 mA           383 mA             cluster-eco-23
+``qev_cluster``, lanes within   214.6 mW    307 mA           383 mA             cluster-eco-25
 ``qev_lane``, one copy          46.0 mW     66 mA            82 mA              lane-eco-23
 ==============================  ==========  ===============  =================  ==============
 
@@ -249,7 +243,7 @@ as the table below shows.
 Level                   Share           Measured at workload power    Run
 ======================  ==============  ============================  ==============
 ``qev_lane``            0.6%            0.55%, from its M6 pins       lane-eco-23
-``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-23
+``qev_cluster`` (top)   1.8%            1.55% VDD, 1.45% VSS          cluster-eco-25
 Sum                     2.4%            2.10% (worst rail of each)    both
 ======================  ==============  ============================  ==============
 
@@ -281,7 +275,7 @@ Lane       ``scan_in[k]``      ``scan_out[k]``      1,016 or 1,017        lane-e
 
 Each top chain crosses five boundaries (into the first lane, between the
 lanes and out of the last), so the eight chains hold 40 crossings, and
-three changes of clock tree lie in the top segments. Every crossing and every change has a
+two changes of clock tree lie in the top segments. Every crossing and every change has a
 lockup latch. The chain lengths are within 0.11% of one another.
 
 ``qev_cluster.chains`` lists every element of each top chain from scan in to
@@ -311,10 +305,9 @@ Scan test runs on ``tck`` with the steps below.
    (``scan_mode_readback.seq`` clears it).
 
 Outside the scan modes ``scan_in`` must be held low. ``scan_out`` stays low
-while SCAN_MODE is 0. The scan shift simulation of all eight chains on the
-final netlists of both levels passed on runs lane-eco-21 and cluster-eco-23
-of release 1.2 (``make scan-shift-qev_lane scan-shift-qev_cluster``,
-8,648 and 37,520 bits).
+while SCAN_MODE is 0. The scan shift simulation of all eight chains
+(``make scan-shift-qev_lane scan-shift-qev_cluster``) passes on the final
+netlists of runs lane-eco-23 and cluster-eco-25, 8,648 and 37,520 bits.
 
 7. Test Sequences and Hand-off Files
 ====================================
@@ -359,10 +352,11 @@ constants again.
 -------------------------
 
 The exit simulations replay these files on the final routed netlists of both
-levels with zero-delay cell models (``make exit``). The results on runs
-lane-eco-14 and cluster-eco-13 of release 1.0, the same as on the first
-runs of these files (lane-eco-3 and cluster-eco-7), are given in the table
-below.
+levels with zero-delay cell models (``make exit``), from random register
+values. The results on the netlists of runs lane-eco-23 and cluster-eco-25
+are given in the table below. They are the same on the netlists that the
+flow writes (``9_final.v``) and on the hand-off netlists (``qev_lane.v`` and
+``qev_cluster.v``, given as ``EXIT_LANE_NETLIST`` and ``EXIT_TOP_NETLIST``).
 
 ====================================  =====================================================
 Run                                   Result
@@ -375,12 +369,18 @@ Run                                   Result
                                       read with done set comes 5,273 cycles after the start
                                       (limit 20,000), with no fail flag
 ``exit-mbist-fault``                  a stuck bit planted in each of the 20 macros in turn
-                                      raises exactly that macro's fail flag, and no other,
-                                      at every status read with done set
-``exit-tap``                          IDCODE reads 0x1051E001 three times, BYPASS and
-                                      SCAN_MODE behave as expected, and each sequence is
-                                      taken from the first rising ``tck`` edge after
-                                      ``trst_n`` rises
+                                      raises exactly that macro's fail flag (bit 0 for
+                                      ``u_lane0.u_colbuf.u_ram0`` to bit 19 for
+                                      ``u_collect.u_ram``), and no other, at each of the
+                                      10 status reads with done set, the first 5,273
+                                      cycles after the start
+``exit-tap``                          IDCODE reads 0x1051E001 three times (132 bits
+                                      compared, no error); BYPASS and the codes 0000 and
+                                      0110 give one bit of delay (60 bits, no error);
+                                      SCAN_MODE is loaded with 1, read back as 1 and
+                                      cleared to 0 with ``rst_n`` and ``hresetn`` held;
+                                      each sequence is taken from the first rising
+                                      ``tck`` edge after ``trst_n`` rises
 ``exit-tap-mismatch``,                pass, because each check fails on its bad input: an
 ``exit-checks-bad``                   inverted IDCODE bit, a sequence one period late, a
                                       start spread bound of 0 cycles and a fault checked
@@ -441,24 +441,18 @@ on the committed bad inputs in ``tests/cases/handoff/``.
 8. Open Items
 =============
 
-Both levels of the hand-off end in SIGNOFF PASS: the lane of run
-lane-eco-23 and the top of run cluster-eco-25, each also in its ``signoff
-run --release``, and ``make check-handoff-sdc`` passes 24 of 24 sessions
-(``runs/2026-12-30-fabric-release.rst``). The power, IR and clock-arrival
-rows above that name cluster-eco-23 were not read again on cluster-eco-25
-(sign-off there: 214.6 mW, IR VDD 1.55% and VSS 1.45%; mean arrivals at SS
-454.1 ps for ``clk``, 152.6 ps for ``hclk``, 403.6 ps for ``tck`` and
-499.9 ps for ``tck`` in the scan modes, from its hand-off SDC). Their MBIST,
-planted-fault and TAP exit runs and the scan shift of all chains pass on the
-final netlists, and flat timing passes in every mode at SS and FF. The
+Both levels of the hand-off end in SIGNOFF PASS in ``signoff run
+--release``: the lane of run lane-eco-23 and the top of run cluster-eco-25.
+``make check-handoff-sdc`` passes 24 of 24 sessions, and flat timing across
+the hierarchy passes in every mode at SS and FF (run cluster-eco-25). The
 items below remain open.
 
 * The SRAM clock lead over the wrapper registers reads 20.6 to 29.4 ps in
-  the lanes and 23.9 to 28.1 ps at the top at SS, 20.2 to 30.8 ps and 22.0
-  to 26.0 ps at FF, flat (run cluster-eco-23), against 20 to 30 ps: each
+  the lanes and 26.8 to 28.8 ps at the top at SS, 20.2 to 30.8 ps and 20.3
+  to 27.4 ps at FF, flat (run cluster-eco-25), against 20 to 30 ps: each
   lane's ``u_colbuf.u_ram1`` is 0.8 ps over at FF. Hold at the SRAM inputs
   passes at FF in every mode.
-* The top of the hand-off holds 1,491 hold cells (run cluster-eco-23),
+* The top of the hand-off holds 1,494 hold cells (run cluster-eco-25),
   above the few hundred aimed at, mostly on the SRAMs' ``wd_in`` and on the
   input ports (``signoff/pending``).
 * The SRAM timing and power rest on the kit's typical-only abstracts, so

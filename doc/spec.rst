@@ -688,8 +688,8 @@ at SS: the tree builder left the 2,048 gated registers 26 ps ahead of the
 6,081 free ones (run lane-cts-10), and the two groups made most of the
 lane's skew, 82.6 ps at SS in release 1.0. With the buffers the skew within
 a lane reads 67.5 ps at SS and 64.0 ps at FF, flat, in release 1.1 (runs
-lane-eco-18 and cluster-eco-17), and 67.6 ps and 64.1 ps in release 1.2
-(runs lane-eco-21 and cluster-eco-23).
+lane-eco-18 and cluster-eco-17), and 67.6 ps and 64.1 ps in release 1.3
+(runs lane-eco-23 and cluster-eco-25).
 
 The registers behind the data inputs of each level
 are clocked on branches of their own, each a buffer at the centre of up to
